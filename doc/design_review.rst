@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was worked through case by case before any design work, looking for faults that a concrete case can show.
+Each row gives the failing case, its severity, the fix now in ``doc/spec.rst`` and ``doc/interface.rst`` (or the reason
+for none), and the test or run that covers it. Runs are named as in ``tb/plan.rst``. R13 to R17 came from a second
+reading of the plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A page-state response arrives in cycle r. A second reference to the same page misses in the TLB in r+2 and
+       joins the still-held request in r+3, after the only wake-up, so its load never resolves. A forwarding lookup in
+       compare can join a register in the cycle its unrelocated response wakes the waiters in the same way.
+     - high
+     - The pending TLB write stays visible until one cycle after the write, is searched by the cycle-2 compare and is
+       matched against entries as they are written. A miss that matches a register in the cycle of its response, or
+       while it holds it, takes the response directly.
+     - Murphi pipeline model; bench run ``fills``
+   * - R2
+     - The queue holds 28 and nothing leaves. Group A of four sees four free and is granted. Group B sees the same
+       registered count one cycle later and is granted too, so four replayed loads have no slot.
+     - high
+     - A group is admitted only while the registered free count shows at least eight.
+     - bench run ``full_queue``; queue overflow assertion in the RTL; Murphi message model
+   * - R3
+     - ``{GOOD_MASK, HEAP_BASE, to_offset}`` with a 39-bit to-offset is 61 bits, so every forwarded writeback lands
+       shifted.
+     - medium
+     - The corrected reference is ``{GOOD_MASK, HEAP_BASE, to_offset[41:3], 3'b000}``.
+     - every bench run compares whole 64-bit writebacks against full addresses from its own tables
+   * - R4
+     - A clean load on lane 0 expects silence in its cycle 3, but a late trap for another tag is put on lane 0 in that
+       cycle, so the ROB traps the clean load or never marks it clean.
+     - high
+     - Verdicts are matched by tag. A late trap uses the lowest lane whose own pipe has no verdict in that cycle.
+     - bench run ``rob``; the bench's ROB model checks the rule in every run
+   * - R5
+     - Color-only entries ahead of hitting lookups, two-cycle installs, entries without a free miss register that
+       reissue every cycle and a two-place writeback buffer each keep lookups below one a cycle.
+     - medium
+     - The figure is measured while the queue holds only hitting lookups and ``wb_ready`` is high. Installs yield to
+       ready lookups for up to eight cycles, an entry without a miss register is not ready, and the writeback buffer
+       holds every result in flight.
+     - bench run ``workload`` (``lookups_per_cycle``, and a mixed figure that is only reported)
+   * - R6
+     - Both macros' supply pins are M4 stripes under an M1 to M4 obstruction, so a grid of M5 and M6 alone leaves all
+       22 supply pins floating.
+     - high
+     - A macro grid per orientation with M5 straps across each macro joined to the M4 stripes, with at least two
+       vias on every stripe of a 64x28 macro.
+     - ``signoff run --early`` and the flow's unconnected-supply check at the floorplan; sign-off ``macros``,
+       ``grid`` and ``ir``
+   * - R7
+     - Tag macro at x 60, a 10 um channel and the 16.72 um data column end at 103.44 um, past a 102 um core, with no
+       room for the fill strip.
+     - medium
+     - An x budget for every region, scaled with the frozen outline.
+     - the floorplan check in CI (macros inside the core, orientations, halos)
+   * - R8
+     - A bad-colored reference to a free page gets replay in cycle 3 and its late trap in cycle 5 at best, past the
+       four-cycle limit for a page verdict.
+     - medium
+     - The cycle-2 verdict uses the TLB hit state, and a hit on a class-0 page traps in cycle 3.
+     - bench assertion that every page verdict is at the pins within four cycles; bench run ``verdicts``
+   * - R9
+     - After power-up or scan shift the macros hold random data, so a lookup can hit a random valid way and the four
+       TLB copies differ.
+     - high
+     - The end of a core reset starts the flush walk of both structures, and failing references trap until it ends.
+     - gate simulation from all ones (sign-off ``gatesim``); the four-state reset run; bench run ``resets``
+   * - R10
+     - Load B gets replay and is squashed, the ROB gives its tag to load C, and B's writeback or late trap lands on C.
+     - high
+     - A tag that received replay stays allocated until its writeback or late trap, even if squashed, and the ROB
+       discards the result.
+     - bench run ``rob``; the ROB model checks that no tag is resolved twice
+   * - R11
+     - A failing reference in the first cycles after ``rst_n`` rises is dropped by a pipe still in reset and gets no
+       verdict, so silence reads as clean.
+     - medium
+     - The first accepting cycle is an integration rule, and a flagged load during reset or the walk gets trap.
+     - bench run ``resets``
+   * - R12
+     - With all four pipes reading every cycle, each forced TLB write displaces four reads. They request their pages
+       again and reinstall them, duplicating or evicting pages and displacing more reads without end.
+     - medium
+     - A displaced read compares its page with the entry being written. A response that only displaced entries asked
+       for is not installed. The victim bit of each set is held in flops.
+     - bench run ``fills`` (counts kind-1 requests and checks for duplicate pages); Murphi pipeline model
+   * - R13
+     - Page P is free and missing from the TLB. A bad-colored reference into P gets replay, and the fill returns
+       class 0. The plan's table then continued as for a page that is not relocating, so a dangling reference was
+       written back with the good color. The same followed a displaced read.
+     - high
+     - Class 0 learned after the replay verdict, from a fill, a pending-write match or a displaced read, ends in a late
+       trap.
+     - bench run ``fills``; Murphi message model
+   * - R14
+     - A tag waits in the queue for a fill and ``rst_n`` is pulsed alone. The queue is cleared, and if the ROB were not
+       reset with it, the tag would stay allocated for ever and the core would hang.
+     - high
+     - The ROB and the load pipes are reset with ``rst_n``, as the fill partner is. This is an integration rule.
+     - bench run ``resets`` (the ROB model is reset with ``rst_n`` and no result may follow for an earlier tag)
+   * - R15
+     - During a flush four entries wait on forwarding fills. They take their addresses from the responses and leave,
+       so the queue is empty and all fills have returned while the last install is still two macro cycles away. The
+       walk then starts, and the late install writes a set that the walk has already cleared.
+     - high
+     - The walk starts only when the queue, granted but unwritten entries, outstanding fills, held responses,
+       forwarding installs and the pending TLB write are all empty.
+     - bench run ``flush``; Murphi message and pipeline models
+   * - R16
+     - A bad-colored load is squashed in cycle 1, before its verdict. The plan kept a tag allocated only once it had
+       received replay, so the ROB could reuse it at once while the unit still held the load and replayed it later.
+     - high
+     - The ROB keeps the tag of every flagged load allocated from cycle 0 through cycle 3, squashed or not, and after
+       a replay until the result.
+     - bench run ``rob``
+   * - R17
+     - The runtime writes the new GOOD_MASK before the flush. Between the two writes, a load with the old color hits
+       a stale TLB entry that says not relocating and is written back with the new color, so an object that may move
+       passes every later test.
+     - medium
+     - The phase change is specified: update the tables, flush, wait until STATUS.busy is 0, then write GOOD_MASK. A
+       mask write with entries queued gives a writeback whose mask is one that the register held in that window.
+     - bench run ``flush`` (mask write with entries queued, and the specified order)

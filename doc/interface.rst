@@ -1,0 +1,275 @@
+Ports and registers of rbu
+==========================
+
+This document gives what is seen at the block's pins: every port, every register, the cycle in which each
+result appears, and the outcome wherever two requests can meet on one address or resource. The testbench and the
+reference model are written from it. The reasons behind the rules are in ``doc/spec.rst``.
+
+Reference format
+----------------
+
+A 64-bit reference holds the color in bits 63:60 and the address in bits 59:0. The fields used by the unit are
+listed below. The heap offset is address bits 41:0.
+
+=================  =================  ==============================================
+Field              Bits               Use
+=================  =================  ==============================================
+color              value[63:60]       good when nonzero and inside GOOD_MASK
+window             address[59:42]     must equal HEAP_BASE[17:0]
+alignment          address[2:0]       must be zero
+page               offset[41:21]      2 MB page, 21 bits
+TLB set            offset[26:21]      64 sets
+TLB tag            offset[41:27]      15 bits
+object             offset[41:3]       39 bits
+forwarding set     offset[10:3]       256 sets
+forwarding tag     offset[41:11]      31 bits
+=================  =================  ==============================================
+
+A color is good under a mask when it is nonzero and has no bit outside the mask. For example, with GOOD_MASK =
+0b0010 only color 0b0010 is good, and with 0b0011 the colors 0b0001, 0b0010 and 0b0011 are good. A null reference
+(address 0) passes whatever its color.
+
+Ports
+-----
+
+Every port except the AXI4-Lite ports is timed on ``clk``. The ``s_axi_*`` ports are timed on ``axi_clk``. Pipe *i*
+uses ``ld_value[64i+63:64i]``, ``ld_tag[8i+7:8i]`` and ``vd_tag[8i+7:8i]``.
+
+===================  =====  ======  =====  ==========================================================
+Port                 Dir    Width   Edge   Description
+===================  =====  ======  =====  ==========================================================
+clk                  in     1       south  core clock, 900 MHz
+axi_clk              in     1       south  AXI4-Lite clock, 450 MHz, divided from ``clk`` outside
+rst_n                in     1       south  core reset, asynchronous, active low
+axi_rst_n            in     1       south  AXI reset, asynchronous, active low
+scan_en              in     1       south  scan shift enable, 0 in functional mode
+scan_in              in     8       south  scan chain inputs
+scan_out             out    8       south  scan chain outputs
+ld_valid             in     4       west   load result valid, one bit per pipe
+ld_value             in     256     west   loaded values
+ld_ref               in     4       west   the loaded value is a reference
+ld_tag               in     32      west   ROB tags
+byp_kill             out    4       west   kill the speculative bypass, cycle 1
+vd_replay            out    4       west   replay verdict, cycle 3
+vd_trap              out    4       west   trap verdict, cycle 3 or late trap
+vd_tag               out    32      west   ROB tag of the verdict
+wb_valid             out    1       north  corrected reference valid
+wb_ready             in     1       north  the ROB takes the corrected reference
+wb_ref               out    64      north  corrected reference
+wb_tag               out    8       north  ROB tag of the corrected reference
+fill_req_valid       out    1       east   fill request valid
+fill_req_ready       in     1       east   fill request taken
+fill_req_addr        out    42      east   fill request address and kind
+fill_rsp_valid       in     1       east   fill response, one per cycle, never refused
+fill_rsp_data        in     128     east   fill response data
+s_axi_aw*            in/out         south  write address: ``awvalid``, ``awready``, ``awaddr[11:0]``
+s_axi_w*             in/out         south  write data: ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
+s_axi_b*             in/out         south  write response: ``bvalid``, ``bready``, ``bresp[1:0]``
+s_axi_ar*            in/out         south  read address: ``arvalid``, ``arready``, ``araddr[11:0]``
+s_axi_r*             in/out         south  read data: ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+===================  =====  ======  =====  ==========================================================
+
+Load pipes
+----------
+
+A pipe carries a *flagged* load in a cycle where both ``ld_valid[i]`` and ``ld_ref[i]`` are 1. Cycles without a
+flagged load are ignored: they give no kill and no verdict. Cycle 0 is the cycle in which the load is at the pins.
+The unit captures it at the rising edge that ends cycle 0.
+
+=======  ===============================================================================
+Cycle    Seen at the pins
+=======  ===============================================================================
+0        ``ld_*`` at the pins
+1        ``byp_kill[i]``, valid before the rising edge that ends cycle 1
+2        nothing
+3        ``vd_replay[i]``, ``vd_trap[i]``, ``vd_tag[i]`` for one cycle
+=======  ===============================================================================
+
+``byp_kill[i]`` is 1 in cycle 1 exactly when the load is flagged, CTRL.enable is 1, the reference is not null and its
+color is not good under GOOD_MASK. It depends on nothing else.
+
+The verdict in cycle 3 is given by the first row of the table below that matches. "None" means that both
+``vd_replay[i]`` and ``vd_trap[i]`` are 0, unless the lane carries a late trap. ``vd_tag[i]`` has no meaning when both
+are 0.
+
+===  ===================================================================  ========
+Row  Condition                                                            Verdict
+===  ===================================================================  ========
+1    the unit is not ready (core reset, or the walk after it)             trap
+2    CTRL.enable is 0                                                     none
+3    null reference                                                       none
+4    outside the heap window or misaligned, any color                     trap
+5    good color                                                           none
+6    a flush is busy                                                      trap
+7    TLB hit on a page of class 0 (free)                                  trap
+8    the queue does not admit the group                                   trap
+9    otherwise                                                            replay
+===  ===================================================================  ========
+
+A TLB hit includes a hit on the pending TLB write. After a replay the unit finds the page state, from the TLB or by a
+fill, and then:
+
+=============================  =================================================================
+Page state                     Result
+=============================  =================================================================
+class 0 (free)                 late trap
+not relocating                 writeback of the same object with the good color
+relocating, object relocated   writeback of the to-offset with the good color
+relocating, not relocated      late trap
+=============================  =================================================================
+
+The class-0 row also applies when the state is learned after the replay verdict, from a fill, from the pending TLB
+write or after a displaced read.
+
+Queue admission
+~~~~~~~~~~~~~~~
+
+The lanes that reach row 9 in one cycle form a group. The group is admitted only while the registered free count of
+the replay queue is at least 8, otherwise every lane of the group traps. The count is read in cycle 2 and does not yet
+include the group granted in the previous cycle, so two back-to-back groups of four always fit.
+
+Corrected reference
+~~~~~~~~~~~~~~~~~~~
+
+The writeback carries ``wb_ref = {GOOD_MASK, HEAP_BASE, target[41:3], 3'b000}`` and ``wb_tag``, the load's ROB tag. The
+target is the load's own object offset, or the to-offset from the forwarding cache or from a forwarding fill. The
+GOOD_MASK and HEAP_BASE values are ones that the registers held at some time between the load's replay verdict and
+the writeback handshake. ``wb_ref`` and ``wb_tag`` are stable while ``wb_valid`` is 1 and ``wb_ready`` is 0.
+Writebacks leave in any order.
+
+Late traps
+~~~~~~~~~~
+
+A late trap is ``vd_trap[j] = 1`` and ``vd_replay[j] = 0`` with ``vd_tag[j]`` the trapped load's tag. It uses the
+lowest lane *j* whose own pipe has no verdict in that cycle. When every lane carries its own verdict the late trap
+waits. At most one late trap leaves per cycle, and their order is free. A load on lane *i* is therefore clean unless
+lane *i* carries its own tag with a replay or a trap in its cycle 3.
+
+ROB tag rule
+~~~~~~~~~~~~
+
+This rule binds the integration. The ROB keeps the tag of every flagged load allocated from cycle 0 through cycle 3,
+even when the load is squashed. After a replay verdict it keeps the tag until the writeback or the late trap arrives,
+and discards that result if the load was squashed. So the tags of all flagged loads in flight and of all replayed
+loads are distinct. Every replayed tag receives exactly one result, a writeback or a late trap. The ROB is reset with
+``rst_n``, and a core reset discards every replayed tag without a result.
+
+Fill port
+---------
+
+The unit sends a request for a page state (kind 1) or for a forwarding entry (kind 2). ``fill_req_valid`` stays 1 with a
+stable address until ``fill_req_ready`` is 1. Requests leave in the order in which they were allocated. At most four
+are outstanding, and never two for the same kind and address.
+
+======  ========================================  ============================================================
+Kind    fill_req_addr                             fill_rsp_data
+======  ========================================  ============================================================
+1       ``{page[41:21], 18'b0, 3'd1}``            bits 1:0 page class, bit 2 relocating
+2       ``{object[41:3], 3'd2}``                  bit 0 relocated (1) or not (0), bits 41:3 to-offset[41:3]
+======  ========================================  ============================================================
+
+Other response bits are ignored. The partner answers every request exactly once and in request order, with
+``fill_rsp_valid`` high for one cycle per response. It may answer in the cycle after the request handshake at the
+earliest. The partner is reset with ``rst_n`` and never answers a request made before a reset.
+
+Writeback port
+--------------
+
+``wb_valid`` and ``wb_ready`` form an ordinary valid/ready handshake. The unit issues one queue entry per cycle while the
+writeback buffer has room for every result in flight, so with ``wb_ready`` held at 1 a queue of hitting lookups drains
+at one writeback per cycle.
+
+Registers
+---------
+
+The registers sit behind the AXI4-Lite port. The address is 12 bits and decoded on bits 11:2. Unused bits read 0.
+Byte strobes are honoured per byte lane. ``bresp`` and ``rresp`` are always OKAY.
+
+============  ======  ======  ================================================================  =====
+Register      Offset  Access  Contents                                                          Reset
+============  ======  ======  ================================================================  =====
+CTRL          0x00    RW      bit 0 enable (0 passes every reference)                           0
+GOOD_MASK     0x04    RW      bits 3:0 good-color mask                                          0
+HEAP_BASE     0x08    RW      bits 17:0, address bits 59:42 of the heap window                  0
+FLUSH         0x0C    W       bit 0 flushes the TLBs, bit 1 the forwarding cache; reads 0
+STATUS        0x10    RO      bit 0 busy, bits 14:8 queue occupancy, bits 18:16 fills in use
+GOOD_MASK_B   0x14    \-      reserved, reads 0 and ignores writes
+============  ======  ======  ================================================================  =====
+
+STATUS.busy is 1 while a flush is pending or walking, including the walk after a core reset. The occupancy counts the
+queue entries in use, and the fill count the miss registers in use (0 to 4). Other offsets read 0 and ignore writes.
+
+AXI4-Lite protocol
+~~~~~~~~~~~~~~~~~~
+
+One write and one read can be in progress at a time, independently. AW and W may arrive in either order or together.
+Once both are taken the write is applied, and ``bvalid`` rises when the new value is in effect in every pipe, within 4
+``axi_clk`` cycles of the later handshake. The next AW and W are taken after the B handshake. A read returns ``rvalid``
+within 4 ``axi_clk`` cycles of the AR handshake and holds ``rdata`` until ``rready``. The next AR is taken after the R
+handshake.
+
+When a register write takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flagged load whose cycle 0 begins in or after the first ``clk`` cycle in which ``bvalid`` is 1 is judged with the new
+value. A load whose cycle 0 ends before the W handshake edge is judged with the old value. A load in between may see
+either, so the order is free there. A FLUSH write takes effect in the same window.
+
+Flush
+-----
+
+A write of FLUSH bit 0 requests a TLB flush and bit 1 a forwarding-cache flush. Requests collect until the walk
+starts. The flush is busy from the cycle after the write reaches the registers until its walk ends, and failing
+references trap meanwhile (row 6). The walk starts only when the queue, the granted but unwritten entries, the
+outstanding fills, the held responses, the forwarding installs and the pending TLB write are all empty. The TLB walk
+takes 64 cycles and the forwarding walk 256. Both start together. A request that arrives during a walk starts another
+flush after it.
+
+A runtime that changes phase must update its tables in memory, write FLUSH, wait until STATUS.busy reads 0, and only
+then write GOOD_MASK. A GOOD_MASK write with entries still queued is legal, and the writebacks then carry a mask value
+as the corrected-reference rule above allows.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each passes a two-flop synchronizer in its own clock domain,
+so both its assertion and its release take effect two edges after the pin changes.
+
+==============  =====================  ==================================================================
+Reset           Minimum low time       Effect
+==============  =====================  ==================================================================
+``rst_n``       4 ``clk`` cycles        clears the queue, miss registers, pending TLB write, writeback
+                                       buffer, flush state and CTRL, GOOD_MASK and HEAP_BASE, then
+                                       starts the walk of both structures
+``axi_rst_n``   4 ``axi_clk`` cycles    clears the AXI protocol state and drops a pending ``bvalid`` or
+                                       ``rvalid``; the registers and the core keep their state
+==============  =====================  ==================================================================
+
+The two resets may overlap in any way and end in any order. With ``rst_n`` alone:
+
+- ``wb_valid`` and ``fill_req_valid`` are 0 from the third ``clk`` edge after ``rst_n`` falls until the walk ends.
+- A flagged load presented from the third edge after ``rst_n`` falls until the unit is ready gets trap (row 1). A load
+  presented in the two cycles after ``rst_n`` falls may get any verdict, and a replay among them is void because the
+  ROB is reset too.
+- The AXI slave takes no transfer while it sees the core reset. A transfer taken in the one ``axi_clk`` cycle in which
+  the core reset is first seen completes its handshake and leaves the registers unchanged.
+
+With ``axi_rst_n`` alone, a write taken before the reset whose register update had not yet happened may be lost. The
+register then holds its old value. Either outcome is allowed.
+
+No port takes a transfer while the logic behind it is in reset. Loads get trap, ``wb_valid`` and ``fill_req_valid``
+are 0, and the AXI readies are 0 in every ``axi_clk`` cycle in which the slave sees its own reset or the core's.
+
+First accepting cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+This rule binds the integration. A flagged load whose cycle 0 begins at or after the 260th rising edge of ``clk``
+after ``rst_n`` rises is judged normally. Every flagged load presented before the 256th such edge gets trap. Between the
+256th and the 260th either can happen. STATUS.busy reads 1 until then.
+
+Scan
+----
+
+In shift mode both clock ports carry the 100 MHz scan clock and ``scan_en`` is 1. Eight chains run from ``scan_in[k]``
+to ``scan_out[k]``, and the ``axi_clk`` flops form a chain of their own. Every SDFH scan flop has only an inverting
+output, so the data of a chain is inverted at every stage. In functional mode ``scan_en`` must be 0.

@@ -1,0 +1,313 @@
+rbu: read-barrier load unit
+===========================
+
+The read-barrier unit sits beside the four load pipes of a core. Every loaded value that a pipe flags as a
+reference is tested in the cycle after it arrives, and a reference with a stale color has its speculative bypass
+killed at once. The unit then corrects the reference in the background. It finds out whether the page is being
+relocated, looks up the object's new address in a forwarding cache when it is, and writes the corrected reference
+back to the ROB under the load's tag. The chip has 64 cores with one unit each, so the unit is built as one flat hard
+block in ASAP7 at 900 MHz.
+
+The ports, registers and the cycle of every result are given in ``doc/interface.rst``. This document explains how the
+unit works, derives its sizes and margins, and records the choices that the interface leaves to the design.
+
+Overview
+--------
+
+.. code-block:: text
+
+   ld_* (4 pipes) --> pipe 0..3: load register, tester, TLB pair, compare, verdict --> byp_kill, vd_*
+                             |                                        ^
+                             | failing references (up to 4 a cycle)   | late traps
+                             v                                        |
+                      replay queue (REPLAY_DEPTH entries in flops) ---+
+                             | one issue a cycle
+                             v
+                      correction pipeline: forwarding cache (tag + 2 data macros) --> writeback buffer --> wb_*
+                             | misses
+                             v
+                      4 miss registers --> fill_req_* / fill_rsp_* --> page-state installs into all TLBs
+
+Each pipe tests its reference for null, color, window and alignment in cycle 1 and drives ``byp_kill`` straight from
+the load-result register. In the same cycle it reads its copy of the barrier TLB, which holds the relocating bit and
+the page class of each 2 MB heap page. In cycle 2 it compares the TLB tags, decides the verdict and registers it, and
+the verdict leaves in cycle 3. A reference that needs correcting gets replay and an entry in the replay queue. The
+queue issues one ready entry a cycle to the correction pipeline, which either writes the same object back with the
+good color, or looks it up in the forwarding cache. Misses in the TLB or in the forwarding cache go through four miss
+registers to the fill port. Page-state responses are installed into all four TLB copies at once, forwarding
+responses into the forwarding cache.
+
+Main sizes
+----------
+
+===================================  ==============  ==============================================
+Item                                 Value           Derivation
+===================================  ==============  ==============================================
+load pipes                           4               one reference per pipe per cycle
+replay queue                         32 entries      parameter ``REPLAY_DEPTH``, 24 to 48 allowed
+barrier TLB                          2 x 64 sets     per pipe, two ``fakeram7_64x28``, four copies
+forwarding cache                     1,024 entries   256 sets x 4 ways, three ``fakeram_256x128``
+miss registers                       4               each owns one fill response buffer
+TLB macro area                       702 um2         8 x 14.63 x 6.0 um
+forwarding macro area                4,213 um2       3 x 16.72 x 84.0 um
+planned standard cells               48,000          about 6,000 um2
+core at 53% utilization              about 102 x 205 um  (6,000 + 4,916) / 0.53 = 20,600 um2 at 1:2
+===================================  ==============  ==============================================
+
+The cell count is an estimate. It is driven mostly by the queue depth, so the depth is set within its allowed range
+to come nearest the planned size, and the throughput holds at any depth.
+
+Pipeline
+--------
+
+==========  ======================================================================================
+Cycle       Per pipe
+==========  ======================================================================================
+0           ``ld_*`` captured in the load-result register at the west edge
+1           color and null test drives ``byp_kill`` from that register. Window and alignment test.
+            TLB read with the set index (offset bits 26:21) taken straight from the register, with the
+            chip enable only for a bad color while the unit is ready and no flush is busy
+2           TLB tag compare (offset bits 41:27, two ways) and page state, also searched against the
+            pending TLB write. Verdict register and queue request
+3           ``vd_*`` driven from the verdict register. The replay queue writes the granted entries
+==========  ======================================================================================
+
+The load-result register and the later pipeline registers keep their valid bits through a core reset. While the
+unit is not ready, every flagged load is turned into a trap, so a load that arrives during reset is never read as
+clean. Each pipe keeps its own registered copies of GOOD_MASK, HEAP_BASE and CTRL.enable, which keeps the one-cycle
+kill path and the window compare local to the slice.
+
+Replay queue
+------------
+
+The queue holds ``REPLAY_DEPTH`` entries in flops. It takes up to four entries a cycle, written at the end of the
+group's cycle 3. Its free count is a register that is updated at the write edge and at each release, and it is read
+in cycle 2. Because the group granted in the previous cycle is not yet written when the next group is decided, a
+group is admitted only while the count shows at least eight. So two back-to-back groups of four always fit, and no
+allocation crosses the pipes inside the verdict cycle.
+
+An entry holds the object offset, the ROB tag, its state, a miss register index and a displaced flag. The offset is
+overwritten with the to-offset when a forwarding response supplies it. Data fields carry no reset, so their write
+enables become clock gates.
+
+=============  ================================================================================
+State          Meaning
+=============  ================================================================================
+COLOR          ready: write the target back with the good color
+LOOKUP         ready: read the forwarding cache
+PAGE           ready: find or allocate a miss register for the page state
+PAGE_WAIT      waiting for a page-state response
+FWD_WAIT       waiting for a forwarding response
+NO_MR          found all four miss registers busy, not ready until one frees
+TRAP           waiting to send a late trap
+=============  ================================================================================
+
+The correction pipeline issues one ready entry a cycle, oldest first in allocation order, and within one group the
+lower lane counts as older. Entries that need only a new color take the same issue slot without a macro read,
+because both kinds share the one writeback port. An entry is released when its result enters the writeback buffer or
+its late trap is sent.
+
+Correction pipeline and forwarding cache
+----------------------------------------
+
+A lookup reads the tag macro and both data macros in the same cycle at the forwarding set (offset bits 10:3). The
+pipeline compares the four 31-bit tags (offset bits 41:11), selects one 64-bit way and registers the corrected
+reference. Nothing else shares that stage, because the read data crosses the 84 um face of the macros. The
+writeback buffer has room for every result in flight, so issue continues every cycle while ``wb_ready`` is high.
+
+A miss searches the miss registers for the same object. It joins a matching register, allocates a free one and sends
+a request, or waits in NO_MR when all four are busy. An entry in NO_MR is not ready, so it cannot take the issue slot
+every cycle while it waits.
+
+The tag word holds each way in bits 32w+31:32w, with the valid bit on top and the 31-bit tag below. Data macro 0
+holds ways 0 and 1 and data macro 1 ways 2 and 3, each way with to-offset bits 41:3 in its low 39 bits. Only
+relocated forwarding responses are installed, so a hit is always relocated.
+
+The macros have no write mask, so an install is a read-modify-write of the set. It picks the lowest invalid way, then
+the way that a free-running 2-bit counter gives. It takes two macro cycles, in cycles with no ready lookup or after
+eight cycles of waiting, and installs are done one at a time.
+
+Fills
+-----
+
+Fill responses return in request order and cannot be refused, so every outstanding request owns a miss register and
+its response buffer. The request address is the heap offset with its low three bits used as the kind. Kind 1 asks
+for the page state of page ``offset[41:21]``, and kind 2 for the forwarding entry of object ``offset[41:3]``.
+
+The response is registered at the pin, and wake-ups are processed one a cycle in response order. A forwarding
+response wakes every entry waiting on its register. A relocated one gives them the to-offset, and an unrelocated one
+ends them in a late trap. A page-state response wakes every entry waiting on its register, and also every entry that
+waits for the same page without having reached a register yet. Class 0 ends in a late trap, a relocating page turns
+the entry into a lookup, and any other page into a color-only writeback.
+
+A miss that matches a miss register in the cycle its response arrives, or while the register still holds it, takes
+that response directly. This closes the window in which an entry joins a register just after its wake-up and would
+then wait forever.
+
+=======================  ==============================================================
+Miss register kind       Released
+=======================  ==============================================================
+forwarding, relocated    in the cycle after its install writes the set
+forwarding, unrelocated  after its wake-up
+page state               one cycle after its TLB write, or after its wake-up if not installed
+=======================  ==============================================================
+
+A forwarding register is kept until the cycle after its install because a lookup that read the set just before the
+write compares one cycle later. It must still find the register, or it would send a second request and install the
+object twice.
+
+Barrier TLB and page-state installs
+-----------------------------------
+
+Each pipe has two ``fakeram7_64x28`` macros, one per way, with 64 sets. A word holds the valid bit in bit 0, the 15-bit
+tag in bits 15:1, the relocating bit in bit 16 and the page class in bits 18:17. The four copies are always written
+together, so they stay equal.
+
+A page-state response becomes the pending TLB write. The way comes from a victim bit per set, held in flops and
+shared by the four copies, and flipped at each install into the set. The write takes the first cycle in which no
+pipe reads its TLB, or is forced in its fourth cycle of waiting. It stays visible from its wake-up until one cycle
+after the write. During that time the cycle-2 compare searches it, and entries written into the queue for that page
+take its state as they are written.
+
+A forced write displaces the reads of the same way in that cycle. Such a read is settled by the other way when that
+hits, or by the entry being written when the pages match. Otherwise its entry is marked displaced and asks for the
+page state. A response that only displaced entries asked for goes to them and is not installed, because the page is
+then most likely in the TLB already. So a page is never installed twice, and a displaced read never starts a chain of
+needless fills.
+
+Flush and walks
+---------------
+
+A flush stops new entries, lets the queue drain and every fill return, and then walks the macros. The walk starts
+only when the queue, the granted but unwritten entries, the miss registers with their held responses, the forwarding
+installs and the pending TLB write are all empty. Starting earlier would let a late install write a set that the walk
+has already cleared. The TLB walk writes zeros into all 64 sets of the eight macros in 64 cycles and clears the
+victim bits. The forwarding walk writes zeros into the 256 sets of the tag macro. The data macros are not cleared,
+since an invalid tag hides them.
+
+The macros keep random contents through power-up and scan shift. The end of a core reset therefore starts both walks,
+and the unit becomes ready when the 256-cycle forwarding walk ends.
+
+Memories
+--------
+
+=========  ======================  ==========================  ===========================================
+Instances  Macro                   Organisation                Contents
+=========  ======================  ==========================  ===========================================
+8          ``fakeram7_64x28``      one way each, 64 sets       valid, 15-bit tag, relocating, 2 class bits
+1          ``fakeram_256x128``     256 sets x 4 ways           per way a valid bit and a 31-bit tag
+2          ``fakeram_256x128``     256 sets x 2 ways each      per way to-offset bits 41:3
+=========  ======================  ==========================  ===========================================
+
+Every macro sits behind a wrapper module. The kit ships no model for ``fakeram7_64x28``, and its model of
+``fakeram_256x128`` merges writes into the old word and gives unknown data when the chip enable is low. We therefore
+use models of our own for both (``sim/``), which the testbench and the gate simulation share. The macros have a
+typical timing view only, so every timing figure through them is an estimate and is marked so.
+
+Clocks, resets and modes
+------------------------
+
+=============  =============  =========  ===============================================================
+Clock          Source         Period     Notes
+=============  =============  =========  ===============================================================
+``clk``        input port     1.111 ns   everything except the AXI4-Lite slave
+``axi_clk``    input port     2.222 ns   divided from ``clk`` outside the block and synchronous to it;
+                                         its rising edges coincide with every other ``clk`` rising edge
+=============  =============  =========  ===============================================================
+
+The control registers are in the ``clk`` domain. The AXI4-Lite protocol logic is in the ``axi_clk`` domain, and its
+writes reach the registers as timed synchronous paths. A write is carried as a pulse one ``axi_clk`` cycle wide, and
+the ``clk`` side acts on its rising edge, so the write is applied once although the pulse spans two ``clk`` cycles. The
+sampler that finds the edge has no reset, so neither reset alone can create or repeat a write. ``bvalid`` rises only
+after the new value has reached every pipe's copy.
+
+Each reset passes a two-flop synchronizer in its own domain, and the flops use synchronous reset (ASAP7 has no scan
+flop with asynchronous reset). The AXI slave also samples the core's synchronized reset and holds its readies low
+while either domain is in reset.
+
+The minimum reset lengths follow from what each reset must clear. A core reset of 4 ``clk`` cycles leaves at least 3
+cycles of synchronized reset after the asynchronous edge is resolved. That is one edge for every synchronously reset
+flop and at least one ``axi_clk`` edge for the slave to see it. An AXI reset of 4 ``axi_clk`` cycles likewise leaves at
+least 3 synchronized cycles, which covers the one-cycle write pulse and the response registers. After ``rst_n``
+rises, the release takes two edges through the synchronizer, the walk takes 256 cycles and the pipeline two more, so
+the first accepting cycle is bounded at 260 ``clk`` cycles.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the 100 MHz scan clock and ``scan_en`` is 1.
+Full scan uses eight chains of SDFH flops, stitched by placement, with the ``axi_clk`` flops on a chain of their own
+and no chain ending on a synchronizer's first stage. Clock gates are ICGs inferred by Yosys ``clockgate``, and their
+test enable is tied to ``scan_en`` after synthesis.
+
+Floorplan
+---------
+
+The block is one flat level, about twice as tall as wide. The outline is computed from the measured synthesis area
+at 53% starting utilization until RTL freeze, and is fixed then. The x budget below is for a 102 um core and scales
+with the frozen width.
+
+=================  ============  ==================================================================
+Region             x (um)        Contents
+=================  ============  ==================================================================
+pipe slices        0 to 28       four slices of a quarter height each, pipe 0 at the north. Load
+                                 registers, testers, TLB compare, verdict registers and register
+                                 copies. Each TLB pair is stacked with a 2 um gap, pins west,
+                                 about 8 um from the edge
+queue and control  28 to 49.6    queue, issue and miss registers over the height. AXI slave,
+                                 registers and reset synchronizers at the south
+tag macro          51.6 to 68.3  mid-height, mirrored so that its pins face east
+channel            68.3 to 78.3  correction pipeline and install logic, writeback registers at the
+                                 north end
+data macros        78.3 to 95.0  stacked, pins facing west
+fill strip         97.0 to 102   fill port registers, whose wires cross the data macros on M6
+=================  ============  ==================================================================
+
+Each slice sends its 64-bit failing-reference bus east through the channel between its macro pair and the next.
+The room in front of each TLB pin face is kept free of unrelated logic, because 65 signal pins on a 6 um face are at
+full M4 pitch and each input needs room for hold buffers.
+
+The block routes on M1 to M7. The core's L2 buses take a third of the M7 tracks, as vertical bands of 64 tracks every
+192 tracks from the die's west edge. With the 64 nm M7 pitch a band is 4.096 um wide and repeats every 12.288 um. The
+flow puts routing blockages on the bands and the grid keeps out of them.
+
+The grid has M1 and M2 rails, M5 vertical and M6 horizontal straps, and M7 straps outside the bands as the block's
+supply pins. The macros' supply pins are M4 stripes, so each macro orientation gets a macro grid of M5 straps across
+its body, joined to the M4 stripes and to M6, with at least two vias on every stripe of a 64x28 macro. Static IR drop
+is held to 3% per rail with 1.5 mW per 64x28 and 6 mW per 256x128 macro.
+
+Timing budgets
+--------------
+
+Timing is closed at SS (0.63 V, 100 C) with 5% on-chip variation and 35 ps setup uncertainty, and hold at FF with
+8 ps as well. The macros' typical-only view is derated by a further 10%.
+
+=============================================  ===========================================================
+Path                                           Room at SS
+=============================================  ===========================================================
+load register to ``byp_kill``                  1111 - 445 - 35 = 631 ps, less 5% derate
+TLB read to verdict register                   1111 - 35 - 240 (218 ps read plus 10%) - setup, about 800 ps
+verdict register to pin                        1111 - 555 - 35 = 521 ps
+fill pins to and from their registers          1111 - 610 - 35 = 466 ps
+forwarding read to writeback register          about 800 ps across the 84 um face
+AXI pins to and from their registers           2222 - 1000 - 35 = 1187 ps
+=============================================  ===========================================================
+
+LVT is the main flavour (flops and clock buffers). SLVT goes only where slack needs it, at most 28% of the cells, and
+RVT may recover leakage.
+
+ECO provision
+-------------
+
+The runtime's generational mode adds GOOD_MASK_B after netlist freeze. Each pipe then gets a copy, and the tester
+accepts a color that is good under either mask. The change lands inside every pipe slice among the TLB macros, with
+the clock tree and macros frozen and at most 300 instances moved. So each slice keeps placement headroom around the
+tester and room on its clock leaves for four more flops from the first floorplan, the register offset 0x14 is
+reserved, and the tester is a module of its own.
+
+Verification
+------------
+
+The replay, fill and flush rules are model-checked in Murphi (``models/``) at the smallest sizes at which requests
+collide. One model holds the messages and one the pipes' cycles 1 to 3 with the queue and the correction pipeline.
+The testbench in ``tb/`` is written from this document and ``doc/interface.rst``. It checks every output against the
+reference model in ``model/``, with a ROB model that enforces the tag rule, and its workload run measures the
+throughput. ``tb/plan.rst`` lists its cases and ``doc/design_review.rst`` the review findings with the test or run
+that covers each.
