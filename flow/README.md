@@ -1,0 +1,144 @@
+# rbu implementation flow
+
+The flow takes the `rbu` RTL to a placed database with Yosys and OpenROAD.
+It uses the installed ASAP7 platform in place (Liberty, LEF, tracks, RC
+and tap cells) and is driven by make from the repository root.
+
+| Target | Result | Database |
+|---|---|---|
+| `make synth` | netlist and its database | `build/rbu/1_synth.v`, `1_synth.odb` |
+| `make floorplan` | scan flops, outline, macros, pins, power grid | `build/rbu/2_floorplan.odb` |
+| `make global-place` | timing-driven global placement, scan chains | `build/rbu/3_1_global.odb` |
+| `make place` | port buffers, repair, legal placement, reports | `build/rbu/3_place.odb` |
+| `make ci-flow` (`make ci`) | synthesis through global placement with all gates, and `flow-selftest` | as above |
+| `make flow-selftest` | every gate run on a floorplan broken on purpose | |
+| `make flow-congestion` | global routing estimate of the placement | `build/rbu/reports/3_place.congestion.rpt` |
+| `make flow-image IMAGE_STAGE=2_floorplan` | layout picture | `build/rbu/reports/2_floorplan.png` |
+
+Logs, wall times and reports are written to `build/rbu/logs` and
+`build/rbu/reports`. Each stage reads the previous database, so a change
+reruns only the stage whose inputs changed. A stage depends on a signature
+in `build/rbu/signatures` that holds the hash of every input file and the
+value of every setting the stage uses, so touching a file without changing
+it reruns nothing.
+
+## Settings
+
+| Variable | Default | Meaning |
+|---|---|---|
+| `RTL_FILES` | `design.json` "files", else `rtl/*.sv` | RTL sources |
+| `REPLAY_DEPTH` | empty, the RTL default (44) | replay queue depth for sizing trials, 24 to 48 |
+| `SDC_FUNC` | `constraints/rbu.func.sdc` | functional constraints |
+| `SYNTH_VT` | `L` | flavours for mapping; the first gives flops and clock buffers |
+| `PLACE_VT` | `L SL` | flavours loaded for repair |
+| `CORE_UTILIZATION`, `CORE_ASPECT` | 53, 2.0 | outline from the measured area |
+| `CORE_AREA`, `DIE_AREA` | empty | frozen outline, `llx lly urx ury` in um |
+| `PLACE_DENSITY` | 0.60 | global placement target density |
+| `SCAN_CHAINS` | 8 | chains, the last one for `axi_clk` |
+| `SCAN_SYNC_PATTERN` | `*sync_stage1*` | synchroniser first stages, never a chain's last flop |
+| `THREADS` | 8 | OpenROAD threads |
+
+## Synthesis
+
+Yosys reads the RTL with `read_slang`, flattens it and keeps register
+names on their cells (`rename -wire`). Register enables become
+`ICGx1_ASAP7_75t_L` clock gates before flop mapping. Flops map to DFFHQN
+only, because DFFHQx4 has no scan twin. ABC maps for delay at the slow
+corner with a 1111 ps target, in LVT only. The netlist is written as
+`1_synth.v` and, for sign-off, as `synth.v`. SLVT is left to timing repair,
+which keeps it below the 28% limit.
+
+## Scan
+
+At the floorplan every DFFHQN is rebuilt as the SDFH flop of the same drive
+and flavour (`swapMaster` refuses the two because their pin counts differ),
+its SE pin goes to `scan_en`, and so does the test enable of every clock
+gate. The Liberty functions of both flops give QN equal to the captured
+data, so the swap keeps the logic. Flops with an asynchronous reset have no
+scan twin and stay off the chains. After global placement the `clk` flops
+are cut into seven chains of equal length, each a horizontal stripe of the
+core walked as a serpentine, and the `axi_clk` flops form the eighth chain.
+The last flop of a chain is never a synchroniser's first stage and never a
+flop that already drives a port. The chain order is in
+`build/rbu/reports/scan_chains.txt`.
+
+## Floorplan
+
+The core is sized from the cell area after the scan swap plus the macro
+area at 53% utilization and an aspect of 2:1, rounded to 0.432 um in x and
+2.16 um in y. The x budget of the plan is given for a 102 um core and
+scales with the core width.
+
+| Region | x (um, 102 um core) | Contents |
+|---|---|---|
+| pipe slices | 0 to 28 | TLB pairs at x 8, pins west |
+| queue and control | 28 to 49.6 | AXI4-Lite pins below it |
+| tag macro | 51.6 to 68.3 | mid-height, mirrored (MY), pins east |
+| channel | 68.3 to 78.3 | writeback pins above it |
+| data macros | 78.3 to 95.0 | data0 flush north, data1 flush south |
+| fill strip | 97 to 102 | fill pins east |
+
+On a narrower core the data column keeps the fill strip's scaled width from
+the east edge, since the macros do not shrink. Macro origins are snapped to
+0.432 um in x and 2.16 um in y, so every macro pin lies on an M4 track and
+row edges stay clean. Each TLB pair keeps at least 2 um between its macros.
+Rows are cut 2 um around the macros and taps are placed every 25 um, with
+a tap cell at both ends of every row segment.
+
+The L2 bus bands are 64 M7 tracks every 192 tracks from the die's west
+edge (4.096 um every 12.288 um; the M7 tracks start at 0.016 um). Each band
+is an M7 routing obstruction over the die height.
+
+In front of each TLB pin face the strip from the core edge to the macro,
+over the macro's height, is a hard placement blockage. No logic is placed
+there, so the strip stays free for the hold buffers of the macro inputs
+(about five for each input). The rest of each slice, up to x 28, carries
+partial blockages at 50% for the tester logic and for the cells of the
+later ECO. The detailed placer takes partial blockages for hard ones and
+then cannot legalise the slices, so they are removed once global placement
+has used them. The hard pin face blockages stay in the placed database and
+must be removed by the stage that inserts the hold buffers.
+
+## Pins
+
+| Edge | Layer | Ports |
+|---|---|---|
+| west | M4 | per pipe in its quarter, pipe 0 north: `ld_valid`, `ld_value`, `ld_ref`, `ld_tag`, `byp_kill`, `vd_replay`, `vd_trap`, `vd_tag` |
+| north | M5 | `wb_*`, centred on the channel |
+| east | M4 | `fill_*`, over 90% of the height |
+| south | M5 | `scan_*`, `clk`, `rst_n`, `axi_clk`, `axi_rst_n` west of x 28, `s_axi_*` from 28 to 49.6 |
+
+## Power grid
+
+| Layer | Shape | Width, pitch (um) |
+|---|---|---|
+| M1, M2 | rails on the rows | 0.018, 0.54 |
+| M5 | vertical straps | 0.12, 5.4 |
+| M6 | horizontal straps | 0.288, 5.4 |
+| M7 | one VDD and one VSS strap in each gap between bands, block pins | 0.544, 12.288 |
+
+Every macro master and orientation has its own macro grid of M5 straps at
+a 2.4 um pitch across its body, with vias down to each M4 supply stripe and
+up to M6. The V6 arrays use a 0.078 um cut pitch, because pdngen's default
+puts the cuts 34 nm apart where the deck wants 45.
+
+## Gates
+
+Each stage fails, and leaves `NAME.failed.odb`, when one of its checks fails.
+The results are in `build/rbu/reports/STAGE.checks.txt`.
+
+| Check | Stages | Fails on |
+|---|---|---|
+| macros | all | a macro outside the core, off the manufacturing grid or the M4 pitch, not fixed, overlapping, or in another orientation |
+| supplies | all | a supply pin off its net, `check_power_grid` on VDD or VSS, a macro M4 stripe with fewer than two vias |
+| bands | floorplan | a supply shape or pin on M7 inside a band |
+| taps | floorplan, place | a row or placed cell more than 30 um from a tap |
+| blockages | place | a placed cell on a hard placement blockage |
+| constraints | all | any `check_setup` item; at the floorplan only the open scan inputs (`*/SI`) are allowed |
+| log | all | an STA warning that an SDC object matched nothing, or any tool error (`check_log.py`) |
+
+STA-1111 is not an error: the platform's RVT fast view of XOR, XNOR and HA
+cells splits their arcs differently from the slow view.
+
+STA-1140 is not an error either: the macros have one Liberty view, which is
+read for both corners.
