@@ -13,14 +13,46 @@ THREADS  ?= 8
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all help ci
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+CONFIG       := signoff/rbu.toml
+
+.PHONY: all help ci bench mutants coverage early check-floorplan vt-mix model
 all: place
 
 # the checks that CI runs on every landing
-ci: ci-flow
+ci:
+	scripts/ci.sh
+
+# testbench runs on the RTL, with the lock and design.json
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD)/signoff/coverage
+
+# constraints and taps on the placed database
+early: $(BLOCK_BUILD)/3_place.odb
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/early
+
+# floorplan, pin, band and scan targets, and the Vt mix, on the placed database
+check-floorplan: $(BLOCK_BUILD)/3_place.odb
+	ODB=$< CORE_UTILIZATION=$(CORE_UTILIZATION) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+vt-mix: $(BLOCK_BUILD)/3_place.odb
+	ODB=$< $(OPENROAD) -exit -no_init scripts/vt_mix.tcl
+
+# protocol model check, outside CI
+model:
+	$(MAKE) -C models
 
 help:
-	@echo "make synth | floorplan | global-place | place | ci | ci-flow | flow-selftest | flow-image | flow-congestion | flow-clean"
+	@echo "make synth | floorplan | global-place | place | ci | bench | mutants | coverage | early | check-floorplan | vt-mix | model"
+	@echo "     ci-flow | flow-selftest | flow-image | flow-congestion | flow-clean"
 	@echo "variables: REPLAY_DEPTH=$(REPLAY_DEPTH) CORE_UTILIZATION=$(CORE_UTILIZATION) THREADS=$(THREADS)"
 
 include flow/flow.mk

@@ -106,7 +106,9 @@ Row  Condition                                                            Verdic
 9    otherwise                                                            replay
 ===  ===================================================================  ========
 
-A TLB hit includes a hit on the pending TLB write. After a replay the unit finds the page state, from the TLB or by a
+Rows 1 and 6 are judged with the state in the load's cycle 1, when its TLB read is issued. A load whose read
+was skipped because the unit was walking therefore traps even if the walk has ended by its cycle 2, and never
+compares a word that was not read. A TLB hit includes a hit on the pending TLB write. After a replay the unit finds the page state, from the TLB or by a
 fill, and then:
 
 =============================  =================================================================
@@ -253,6 +255,9 @@ The two resets may overlap in any way and end in any order. With ``rst_n`` alone
   ROB is reset too.
 - The AXI slave takes no transfer while it sees the core reset. A transfer taken in the one ``axi_clk`` cycle in which
   the core reset is first seen completes its handshake and leaves the registers unchanged.
+
+A core reset leaves the AXI protocol state alone. If AW was taken before the reset and W after it (or the other
+way round), the write completes once both are in, and writes the register after the reset has ended.
 
 With ``axi_rst_n`` alone, a write taken before the reset whose register update had not yet happened may be lost. The
 register then holds its old value. Either outcome is allowed.

@@ -302,6 +302,43 @@ the clock tree and macros frozen and at most 300 instances moved. So each slice 
 tester and room on its clock leaves for four more flops from the first floorplan, the register offset 0x14 is
 reserved, and the tester is a module of its own.
 
+Implementation choices
+----------------------
+
+The interface leaves some timing inside the unit free. The RTL settles it as follows, and the tests accept every
+order that the interface allows.
+
+- Issue takes six cycles from select to the entry's new state: the oldest ready entry is selected into a one-hot
+  register, its fields are read in the next cycle, the macros are read, the tags compared, the miss registers
+  searched, and the outcome is written back to the entry. Oldest first uses an age matrix, and a group takes its
+  slots in ascending index order, so within a group the lower lane is older. Free slots come from a ring of indexes
+  whose first four are registered, so a released slot is reused two cycles later at the earliest.
+- Every issued entry holds a writeback credit whatever its kind. Six credits (the output register and a five-entry
+  FIFO) keep issue going every cycle while ``wb_ready`` is high. An entry is released one cycle after its result
+  enters the buffer or its late trap is taken.
+- A page-state wake-up also reaches entries whose page request is in flight or that wait in NO_MR, matched by page,
+  and their operation is dropped at whatever stage it has reached. A wake-up waits while a pending TLB write is
+  still visible.
+- A new fill request is loaded only while the request register is empty, so ``fill_req_ready`` reaches only one
+  flop and requests leave at most every other cycle.
+- The forwarding install serves the lowest-numbered miss register first. It reads the set in a cycle without a
+  lookup at the macros and writes it in a later free cycle. Lookups may run in between, which is safe because the
+  register that owns the object is held until the cycle after the write. Lookup issue is held once an install has
+  waited five cycles, so the install's read and write each happen by their eighth waiting cycle.
+- The flush drain waits for the queue, the miss registers and the pending TLB write, but not for the writeback
+  buffer, which holds finished results only.
+- ``busy`` is set by the core reset, and the post-reset walk runs from the first cycle after it. With the two-flop
+  synchronizer the unit is ready from the 258th rising edge after ``rst_n`` rises, and the first load judged
+  normally is the one whose cycle 0 begins at the 257th edge.
+- Rows 1 and 6 of the verdict table are taken from the state in cycle 1, together with the TLB chip enable. A load
+  whose read was skipped in the last cycle of a walk would otherwise compare a word that was never read, which the
+  pipeline model found.
+- A register write is applied on the ``clk`` edge after the AW and W handshakes, the pipe copies load on the next
+  edge, and ``bvalid`` rises on the ``axi_clk`` edge that coincides with it. Every register write reloads all pipe
+  copies.
+- The offered late trap is the lowest-index entry in TRAP, held until it is taken. The lane is chosen from
+  registered cycle-2 state only.
+
 Verification
 ------------
 

@@ -163,3 +163,123 @@ flow-selftest: $(BLOCK_BUILD)/2_floorplan.odb
 flow-congestion: $(BLOCK_BUILD)/3_place.odb
 	$(call run_stage,congestion,$(RUN_OR) flow/scripts/congestion.tcl)
 	@sed -n "/Final congestion report/,/^Total/p" $(FLOW_LOGS)/congestion.log | grep . || { echo "[flow] no congestion report in the log"; exit 1; }
+
+# Clock tree, routing, fill and GDS
+
+# clock tree and repair after it
+CLOCK_BUFFER         ?= BUFx12_ASAP7_75t_L
+PORT_BUFFER          ?= BUFx4_ASAP7_75t_L
+CTS_CLUSTER_SIZE     ?= 16
+CTS_CLUSTER_DIAMETER ?= 20
+HOLD_CELLS           ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+HOLD_MARGIN_PS       ?= 5
+ECO_FLOP_CAP_FF      ?= 1.5
+CLOCK_SLEW_PS        ?= 60
+
+# routing
+MIN_CLOCK_LAYER       ?= M4
+GRT_ADJUSTMENT        ?= 0.25
+GRT_LAYER_ADJUSTMENTS ?=
+DRT_END_ITERATION     ?= 64
+
+# fill and stream
+FILL_CELLS     ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+PYTHON_EXE     ?= python3
+GDS_ALLOW_EMPTY ?= fakeram.*
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+STREAM_GDS     := $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+SDC_SHIFT ?= constraints/rbu.shift.sdc
+
+export FLOW_CLOCK_BUFFER=$(CLOCK_BUFFER)
+export FLOW_PORT_BUFFER=$(PORT_BUFFER)
+export FLOW_CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE)
+export FLOW_CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER)
+export FLOW_HOLD_CELLS=$(HOLD_CELLS)
+export FLOW_HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
+export FLOW_ECO_FLOP_CAP_FF=$(ECO_FLOP_CAP_FF)
+export FLOW_CLOCK_SLEW_PS=$(CLOCK_SLEW_PS)
+export FLOW_MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
+export FLOW_GRT_ADJUSTMENT=$(GRT_ADJUSTMENT)
+export FLOW_GRT_LAYER_ADJUSTMENTS=$(GRT_LAYER_ADJUSTMENTS)
+export FLOW_DRT_END_ITERATION=$(DRT_END_ITERATION)
+export FLOW_FILL_CELLS=$(FILL_CELLS)
+
+.PHONY: cts route finish gds signoff
+
+cts:    $(BLOCK_BUILD)/4_cts.odb
+route:  $(BLOCK_BUILD)/5_route.odb
+finish: $(BLOCK_BUILD)/6_final.odb
+gds:    $(BLOCK_BUILD)/final.gds
+
+$(SIGS)/cts.sig: $(BLOCK_BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SDC_SHIFT) flow/scripts/cts.tcl flow/scripts/clock.tcl flow/scripts/corners.tcl \
+	  flow/scripts/modes.tcl flow/scripts/report.tcl flow/scripts/checks.tcl $(COMMON_SCRIPTS) \
+	  -- CLOCK_BUFFER=$(CLOCK_BUFFER) PORT_BUFFER=$(PORT_BUFFER) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+	  CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) HOLD_CELLS="$(HOLD_CELLS)" HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+	  ECO_FLOP_CAP_FF=$(ECO_FLOP_CAP_FF) CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) PLACE_VT="$(PLACE_VT)"
+
+$(SIGS)/route.sig: $(BLOCK_BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SDC_SHIFT) flow/scripts/route.tcl flow/scripts/corners.tcl flow/scripts/modes.tcl \
+	  flow/scripts/report.tcl flow/scripts/checks.tcl $(COMMON_SCRIPTS) \
+	  -- MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) \
+	  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS)" \
+	  DRT_END_ITERATION=$(DRT_END_ITERATION) HOLD_CELLS="$(HOLD_CELLS)" HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+	  PLACE_VT="$(PLACE_VT)"
+
+$(SIGS)/finish.sig: $(BLOCK_BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/finish.tcl flow/scripts/checks.tcl $(COMMON_SCRIPTS) \
+	  -- FILL_CELLS="$(FILL_CELLS)" PLACE_VT="$(PLACE_VT)"
+
+$(SIGS)/gds.sig: $(BLOCK_BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/stream.py $(STREAM_LEFS) $(STREAM_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -- GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)"
+
+# the shift mode's slack of a stage, beside the functional figures of the stage itself
+define mode_report
+	$(call run_stage,$(1)_shift,FLOW_MODE_STAGE=$(1) FLOW_MODE=shift FLOW_MODE_SDC=$(abspath $(SDC_SHIFT)) \
+	  FLOW_MODE_SPEF=$(2) $(RUN_OR) flow/scripts/modes.tcl)
+	@cat $(FLOW_REPORTS)/$(1).shift.corners.txt
+endef
+
+$(BLOCK_BUILD)/4_cts.odb: $(SIGS)/cts.sig
+	$(call run_stage,4_cts,$(RUN_OR) flow/scripts/cts.tcl)
+	@$(CHECKLOG) $(FLOW_LOGS)/4_cts.log || { mv $@ $(@:.odb=.failed.odb); exit 1; }
+	@cat $(FLOW_REPORTS)/4_cts.corners.txt $(FLOW_REPORTS)/4_cts.leaf_room.txt
+	$(call mode_report,4_cts,)
+
+$(BLOCK_BUILD)/5_route.odb: $(SIGS)/route.sig
+	$(call run_stage,5_route,$(RUN_OR) flow/scripts/route.tcl)
+	@$(CHECKLOG) $(FLOW_LOGS)/5_route.log || { mv $@ $(@:.odb=.failed.odb); exit 1; }
+	@cat $(FLOW_REPORTS)/5_route.corners.txt
+	$(call mode_report,5_route,$(BLOCK_BUILD)/5_route.spef)
+
+$(BLOCK_BUILD)/6_final.odb: $(SIGS)/finish.sig
+	$(call run_stage,6_final,$(RUN_OR) flow/scripts/finish.tcl)
+	@$(CHECKLOG) $(FLOW_LOGS)/6_final.log || { mv $@ $(@:.odb=.failed.odb); exit 1; }
+
+$(BLOCK_BUILD)/final.gds: $(SIGS)/gds.sig
+	$(call run_stage,6_gds,$(PYTHON_EXE) flow/scripts/stream.py --def $(BLOCK_BUILD)/final.def --top $(DESIGN) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(STREAM_LEFS) --gds $(STREAM_GDS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@)
+	@tail -3 $(FLOW_LOGS)/6_gds.log
+
+# The whole build to GDS, sign-off in both modes at every corner, and the
+# project's own checks. Every check runs, and the target fails if any did.
+SIGNOFF        ?= signoff
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_CONFIG ?= signoff/rbu.toml
+signoff: $(BLOCK_BUILD)/final.gds
+	@mkdir -p $(FLOW_LOGS)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) 2>&1 | tee $(FLOW_LOGS)/signoff.log || status=1; \
+	ODB=$(BLOCK_BUILD)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/check_floorplan.log || status=1; \
+	ODB=$(BLOCK_BUILD)/6_final.odb $(OPENROAD) -exit -no_init scripts/vt_mix.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/vt_mix.log || status=1; \
+	$(PYTHON_EXE) scripts/check_m7_bands.py $(BLOCK_BUILD)/final.gds --top $(DESIGN) 2>&1 \
+	  | tee $(FLOW_LOGS)/check_m7_bands.log || status=1; \
+	exit $$status

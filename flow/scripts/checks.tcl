@@ -216,17 +216,8 @@ proc check_constraints {{allowed {}}} {
   set skipped 0
 
   # asynchronous reset ports are bounded by set_max_delay alone, which check_setup
-  # does not count, so their first-stage endpoints are excused once a bounded path is seen
-  foreach port $::env(FLOW_ASYNC_PORTS) {
-    set bounded [capture {report_checks -from [get_ports $port] -format end}]
-    if {![regexp {\S+/D\s} $bounded]} {
-      lappend failures "asynchronous input $port has no bounded path"
-      continue
-    }
-    foreach pin [all_fanout -from [get_ports $port] -endpoints_only -flat] {
-      lappend allowed [string map {[ \\[ ] \\]} [get_full_name $pin]]
-    }
-  }
+  # does not count, so an endpoint is excused where such a bounded path reaches it
+  set async_ports [get_ports -quiet $::env(FLOW_ASYNC_PORTS)]
   set headings [dict create]
   set heading ""
   foreach line [split $result "\n"] {
@@ -236,6 +227,10 @@ proc check_constraints {{allowed {}}} {
     dict incr headings $heading
     set excused 0
     foreach pattern $allowed { if {[string match $pattern $item]} { set excused 1 } }
+    if {!$excused && $async_ports ne {} && [llength [get_pins -quiet $item]] == 1} {
+      set bounded [capture {report_checks -from $async_ports -to [get_pins $item] -format end}]
+      if {[string trim $bounded] ne "" && ![string match "*No paths*" $bounded]} { set excused 1 }
+    }
     if {$excused} { incr skipped; continue }
     lappend failures "$heading $item"
   }

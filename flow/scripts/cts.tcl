@@ -1,0 +1,164 @@
+# Clock trees for clk and axi_clk, SRAM clocks on the register tree, timing
+# repair against the tree's own arrivals
+
+source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/checks.tcl
+source $::env(FLOW_SCRIPTS)/report.tcl
+source $::env(FLOW_SCRIPTS)/clock.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
+
+read_db $results/3_place.odb
+read_constraints
+set_parasitics
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# scan_en reaches every flop and clock gate. Both modes hold it by case
+# analysis, so buffer_ports and repair_design passed it over at placement. It
+# gets its port buffer and fanout tree here with the case lifted, until the
+# constraints are read again after the tree.
+unset_case_analysis [get_ports scan_en]
+insert_buffer -buffer_cell $::env(FLOW_PORT_BUFFER) -net scan_en -buffer_name scan_en_input -net_name scan_en_buffered
+estimate_parasitics -placement
+repair_design
+
+# SRAM clock pins off the tree
+set detached [detach_macro_clocks]
+puts "cts: [expr {[llength $detached] / 2}] SRAM clock pins detached"
+
+# Both trees in LVT BUFx12. Leaves take at most 16 sinks, so that each keeps
+# room for the four flops of the later ECO.
+set clock_buffer $::env(FLOW_CLOCK_BUFFER)
+set start [clock seconds]
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+  -sink_clustering_enable -sink_clustering_size $::env(FLOW_CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(FLOW_CTS_CLUSTER_DIAMETER) \
+  -balance_levels -apply_ndr none
+puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
+set_propagated_clock [all_clocks]
+repair_clock_nets
+estimate_parasitics -placement
+
+# SRAM clock pins on leaves of the register tree
+foreach entry [hang_macro_clocks $detached $clock_buffer] {
+  lassign $entry macro parent leaf distance
+  puts "cts: $macro clocked from $parent, beside leaf $leaf ($distance um away)"
+}
+
+# The hold buffers of the TLB inputs go into the strips in front of the pin faces.
+set tlb_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tlb_macro} { lappend tlb_boxes [box_um [$inst getBBox]] }
+}
+set removed 0
+foreach blockage [$block getBlockages] {
+  lassign [box_um [$blockage getBBox]] x0 y0 x1 y1
+  foreach box $tlb_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$x1 <= $mx0 + 0.001 && $y0 < $my1 && $y1 > $my0} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+      break
+    }
+  }
+}
+puts "blockages: $removed TLB pin face blockages removed"
+if {$removed != [llength $tlb_boxes]} { error "cts: removed $removed pin face blockages for [llength $tlb_boxes] TLB macros" }
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# axi_clk has few sinks, so its tree is short. It is delayed at its root to
+# the mean arrival of clk, because the two clocks time paths between them.
+lassign [balance_clocks axi_clk clk ss $clock_buffer 24] balance_buffers balance_gap
+puts [format "cts: %d buffers at the axi_clk root, clk leads by %.1f ps at ss" $balance_buffers $balance_gap]
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets now count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set tree_lines [list \
+  [format "4_cts clock_mean_ps clk ss %.1f ff %.1f" [mean_clock_arrival clk ss] [mean_clock_arrival clk ff]] \
+  [format "4_cts clock_mean_ps axi_clk ss %.1f ff %.1f" [mean_clock_arrival axi_clk ss] [mean_clock_arrival axi_clk ff]] \
+  "4_cts axi_clk_balance_buffers $balance_buffers"]
+set before [corner_lines 4_cts_tree func]
+report_clock_skew -scenes ss -digits 1 > $reports/4_cts.skew.txt
+report_clock_skew -scenes ff -digits 1 >> $reports/4_cts.skew.txt
+report_worst_paths $reports/4_cts.tree_paths.txt
+
+# setup, then hold with the delay cells freed
+repair_timing -setup -repair_tns 100 -max_utilization 75
+unset_dont_use $::env(FLOW_HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_utilization 75 -max_buffer_percent 25
+global_connect
+detailed_placement
+
+# legalisation moves cost some hold, so one more short round
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_utilization 75 -max_buffer_percent 25
+global_connect
+detailed_placement
+optimize_mirroring
+set_dont_use $::env(FLOW_HOLD_CELLS)
+
+estimate_parasitics -placement
+report_stage 4_cts
+report_worst_paths $reports/4_cts.worst_paths.txt
+report_clock_skew -scenes ss -digits 1 >> $reports/4_cts.skew.txt
+report_clock_skew -scenes ff -digits 1 >> $reports/4_cts.skew.txt
+write_summary $reports/4_cts.corners.txt [concat $tree_lines $before [corner_lines 4_cts func]]
+
+# Pipe slices for the leaf room check: a quarter of the height each, pipe 0
+# at the north, from the west core edge to the end of the slice budget
+lassign [box_um [$block getCoreArea]] core_llx core_lly core_urx core_ury
+set slice_east [expr {$core_llx + 28.0 * ($core_urx - $core_llx) / 102.0}]
+set slice_height [expr {($core_ury - $core_lly) / 4.0}]
+set slices {}
+for {set pipe 0} {$pipe < 4} {incr pipe} {
+  lappend slices [list pipe$pipe $core_llx [expr {$core_ury - ($pipe + 1) * $slice_height}] \
+    $slice_east [expr {$core_ury - $pipe * $slice_height}]]
+}
+
+# every register on a tree buffer, every SRAM on its own leaf buffer
+proc check_tree {} {
+  set failures {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![is_register_clock $iterm]} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { lappend failures "[$inst getName] has no clock"; continue }
+      if {[llength [$net getBTerms]]} { lappend failures "[$inst getName] hangs on the port net [$net getName]" }
+      if {[[$inst getMaster] isBlock] && ![string match macro_clock_* [$net getName]]} {
+        lappend failures "[$inst getName] is clocked from [$net getName], not its own leaf"
+      }
+    }
+  }
+  return $failures
+}
+
+proc check_leaf_room {slices} {
+  lassign [leaf_room [leaf_buffers] $slices 4 $::env(FLOW_ECO_FLOP_CAP_FF) $::env(FLOW_CLOCK_SLEW_PS)] findings failures
+  foreach line $findings { puts "leaf room: $line" }
+  write_summary $::env(FLOW_REPORTS)/4_cts.leaf_room.txt $findings
+  return $failures
+}
+
+set orients [list {u_tlb\d} R0 {u_tag\M} MY {u_data\d} R0]
+set failed [record_checks $reports/4_cts.checks.txt {
+  legal {check_legal $reports/4_cts.check_placement.txt}
+  macros {check_macros $orients}
+  supplies {check_supplies 0}
+  taps {check_cell_taps 30.0}
+  tree {check_tree}
+  leaf_room {check_leaf_room $slices}
+  constraints {check_constraints}
+}]
+if {$failed} {
+  save_stage 4_cts.failed
+  error "cts: $failed check group(s) failed, see $reports/4_cts.checks.txt"
+}
+save_stage 4_cts

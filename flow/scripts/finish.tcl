@@ -1,0 +1,46 @@
+# Fill, supplies, final database and DEF
+
+source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/checks.tcl
+
+read_db $results/5_route.odb
+
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires above them.
+filler_placement $::env(FLOW_FILL_CELLS)
+global_connect
+
+# every site of every row taken by a cell, a tap or a filler
+proc check_fill {} {
+  set block [ord::get_db_block]
+  set site_area 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site_area [expr {$site_area + double([$box dx]) * [$box dy]}]
+  }
+  set cell_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { continue }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set empty [expr {1.0 - $cell_area / $site_area}]
+  puts [format "fill: rows %.1f um2, cells %.1f um2" [expr {$site_area * 1e-6}] [expr {$cell_area * 1e-6}]]
+  if {abs($empty) > 1e-4} { return [list [format "rows are %.3f%% empty" [expr {100 * $empty}]]] }
+  return {}
+}
+
+set orients [list {u_tlb\d} R0 {u_tag\M} MY {u_data\d} R0]
+set failed [record_checks $reports/6_final.checks.txt {
+  legal {check_legal $reports/6_final.check_placement.txt}
+  fill {check_fill}
+  macros {check_macros $orients}
+  supplies {check_supplies 0}
+  taps {check_cell_taps 30.0}
+}]
+if {$failed} {
+  save_stage 6_final.failed
+  error "finish: $failed check group(s) failed, see $reports/6_final.checks.txt"
+}
+save_stage 6_final
+write_def $results/final.def
