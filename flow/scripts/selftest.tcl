@@ -107,9 +107,18 @@ expect_failure "row without taps" {check_taps 30.0}
 
 # an unclocked flop
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { [$inst findITerm CLK] disconnect; break }
+  if {[string match SDF* [[$inst getMaster] getName]]} { break }
 }
+set clock_pin [$inst findITerm CLK]
+set clock_net [$clock_pin getNet]
+$clock_pin disconnect
 expect_failure "unclocked flop" {check_constraints {*/SI}}
+$clock_pin connect $clock_net
+
+# a fill input cut from its clock, so the clock gate it enables is untimed;
+# only the reset inputs may rest on set_max_delay alone
+set_false_path -from [get_ports fill_rsp_valid]
+expect_failure "unconstrained fill input" {check_constraints {*/SI}} {*unconstrained endpoints*}
 
 # an SDC object that matches nothing, for check_log.py on this log
 set_input_delay 0 -clock clk [get_ports no_such_port]
