@@ -19,24 +19,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "axi_clk", "period_ns": 2.222, "target_ns": 2.222}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rbu_tb",
-    "files": ["model/rbu_model_pkg.sv", "tb/rbu_tb.sv"],
+    "files": [
+      "model/rbu_model_pkg.sv",
+      "tb/rbu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": null,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=verdicts",
+      "+test=fills",
+      "+test=flush",
+      "+test=fullqueue",
+      "+test=resets",
+      "+test=axi",
+      "+test=rob",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rbu_model_pkg.sv",
-  "macros": ["fakeram7_64x28", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/rbu.func.sdc"]},
-  "goal": {"figure": "cell_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/rbu.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -318,8 +318,10 @@ module rbu #(
     );
 
     // late trap lane
+    // A late trap offered in the cycle the core reset takes hold must not reach a verdict register,
+    // which has no reset, or it would leave after the reset has discarded its tag.
     rbu_late_trap u_late_trap (
-        .late_valid  (late_valid),
+        .late_valid  (late_valid & ~rst),
         .lane_free   (lane_free),
         .late_select (late_select),
         .late_taken  (late_taken)

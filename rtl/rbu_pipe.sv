@@ -258,7 +258,7 @@ module rbu_pipe (
     always @(posedge clk) begin
         assert (kill !== 1'b1 || trap_next === 1'b1 || lookup_next === 1'b1);
         assert (trap_next !== 1'b1 || lookup_next !== 1'b1);
-        assert (verdict_replay !== 1'b1 || verdict_trap !== 1'b1);
+        assert (own_replay !== 1'b1 || (own_trap | late_select) !== 1'b1);
         assert (late_select !== 1'b1 || lane_free === 1'b1);
     end
 

@@ -8,7 +8,7 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/rbu/synth.v"
-odb = "build/rbu/final.odb"
+odb = "build/rbu/6_final.odb"
 gds = "build/rbu/final.gds"
 
 # Modes
@@ -52,6 +52,8 @@ reason = "asynchronous AXI reset, through its own two-flop synchronizer in axi_c
 # Power
 [power]
 workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 
 # Port drivers and loads, the specification's
 [[timing.port]]
