@@ -29,7 +29,7 @@ reading of the plan against the requirements.
        registered count one cycle later and is granted too, so four replayed loads have no slot.
      - high
      - A group is admitted only while the registered free count shows at least eight.
-     - bench run ``full_queue``; queue overflow assertion in the RTL; Murphi message model
+     - bench run ``fullqueue``; queue overflow assertion in the RTL; Murphi message model
    * - R3
      - ``{GOOD_MASK, HEAP_BASE, to_offset}`` with a 39-bit to-offset is 61 bits, so every forwarded writeback lands
        shifted.

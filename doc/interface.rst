@@ -249,7 +249,8 @@ Reset           Minimum low time       Effect
 
 The two resets may overlap in any way and end in any order. With ``rst_n`` alone:
 
-- ``wb_valid`` and ``fill_req_valid`` are 0 from the third ``clk`` edge after ``rst_n`` falls until the walk ends.
+- ``wb_valid`` and ``fill_req_valid`` are 0, and no late trap leaves, from the third ``clk`` edge after ``rst_n`` falls
+  until the walk ends.
 - A flagged load presented from the third edge after ``rst_n`` falls until the unit is ready gets trap (row 1). A load
   presented in the two cycles after ``rst_n`` falls may get any verdict, and a replay among them is void because the
   ROB is reset too.
