@@ -56,3 +56,6 @@ help:
 	@echo "variables: REPLAY_DEPTH=$(REPLAY_DEPTH) CORE_UTILIZATION=$(CORE_UTILIZATION) THREADS=$(THREADS)"
 
 include flow/flow.mk
+
+# the project's own simulation checks: scan shift and four-state reset
+-include scripts/checks.mk

@@ -22,9 +22,11 @@ Depth  Synthesized cells   Placed cells    Note
 =====  ==================  ==============  ==========================================
 
 Placement adds about 0.5% to the synthesized count here, so depth 45 would place near 47,700 and 46 near 48,500. We
-chose 44 because the clock trees and the hold buffers at the macro pins (about five per macro input) are still to
-come and will add several hundred to a few thousand cells, which brings 44 closest to the planned 48,000 in the final
-layout. The figure is revisited once the routed count is known.
+took 44 before the clock tree was built, expecting the tree and the hold buffers at the macro pins to add a few
+hundred to a few thousand cells. The first tree (``clock-tree.rst``) added more than that: 50,796 cells after the
+tree and hold repair at depth 44. Counted at placement, 45 comes nearest the planned 48,000. Counted in the final
+layout, about 41 would. The depth therefore stays at 44 until the routed count is known, and is fixed at RTL freeze
+together with the outline.
 
 Placed result
 -------------
