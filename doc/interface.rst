@@ -35,39 +35,39 @@ Ports
 Every port except the AXI4-Lite ports is timed on ``clk``. The ``s_axi_*`` ports are timed on ``axi_clk``. Pipe *i*
 uses ``ld_value[64i+63:64i]``, ``ld_tag[8i+7:8i]`` and ``vd_tag[8i+7:8i]``.
 
-===================  =====  ======  =====  ==========================================================
-Port                 Dir    Width   Edge   Description
-===================  =====  ======  =====  ==========================================================
-clk                  in     1       south  core clock, 900 MHz
-axi_clk              in     1       south  AXI4-Lite clock, 450 MHz, divided from ``clk`` outside
-rst_n                in     1       south  core reset, asynchronous, active low
-axi_rst_n            in     1       south  AXI reset, asynchronous, active low
-scan_en              in     1       south  scan shift enable, 0 in functional mode
-scan_in              in     8       south  scan chain inputs
-scan_out             out    8       south  scan chain outputs
-ld_valid             in     4       west   load result valid, one bit per pipe
-ld_value             in     256     west   loaded values
-ld_ref               in     4       west   the loaded value is a reference
-ld_tag               in     32      west   ROB tags
-byp_kill             out    4       west   kill the speculative bypass, cycle 1
-vd_replay            out    4       west   replay verdict, cycle 3
-vd_trap              out    4       west   trap verdict, cycle 3 or late trap
-vd_tag               out    32      west   ROB tag of the verdict
-wb_valid             out    1       north  corrected reference valid
-wb_ready             in     1       north  the ROB takes the corrected reference
-wb_ref               out    64      north  corrected reference
-wb_tag               out    8       north  ROB tag of the corrected reference
-fill_req_valid       out    1       east   fill request valid
-fill_req_ready       in     1       east   fill request taken
-fill_req_addr        out    42      east   fill request address and kind
-fill_rsp_valid       in     1       east   fill response, one per cycle, never refused
-fill_rsp_data        in     128     east   fill response data
-s_axi_aw*            in/out         south  write address: ``awvalid``, ``awready``, ``awaddr[11:0]``
-s_axi_w*             in/out         south  write data: ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
-s_axi_b*             in/out         south  write response: ``bvalid``, ``bready``, ``bresp[1:0]``
-s_axi_ar*            in/out         south  read address: ``arvalid``, ``arready``, ``araddr[11:0]``
-s_axi_r*             in/out         south  read data: ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
-===================  =====  ======  =====  ==========================================================
+===================  =======  ======  =====  ==========================================================
+Port                 Dir      Width   Edge   Description
+===================  =======  ======  =====  ==========================================================
+clk                  in       1       south  core clock, 900 MHz
+axi_clk              in       1       south  AXI4-Lite clock, 450 MHz, divided from ``clk`` outside
+rst_n                in       1       south  core reset, asynchronous, active low
+axi_rst_n            in       1       south  AXI reset, asynchronous, active low
+scan_en              in       1       south  scan shift enable, 0 in functional mode
+scan_in              in       8       south  scan chain inputs
+scan_out             out      8       south  scan chain outputs
+ld_valid             in       4       west   load result valid, one bit per pipe
+ld_value             in       256     west   loaded values
+ld_ref               in       4       west   the loaded value is a reference
+ld_tag               in       32      west   ROB tags
+byp_kill             out      4       west   kill the speculative bypass, cycle 1
+vd_replay            out      4       west   replay verdict, cycle 3
+vd_trap              out      4       west   trap verdict, cycle 3 or late trap
+vd_tag               out      32      west   ROB tag of the verdict
+wb_valid             out      1       north  corrected reference valid
+wb_ready             in       1       north  the ROB takes the corrected reference
+wb_ref               out      64      north  corrected reference
+wb_tag               out      8       north  ROB tag of the corrected reference
+fill_req_valid       out      1       east   fill request valid
+fill_req_ready       in       1       east   fill request taken
+fill_req_addr        out      42      east   fill request address and kind
+fill_rsp_valid       in       1       east   fill response, one per cycle, never refused
+fill_rsp_data        in       128     east   fill response data
+s_axi_aw*            in/out           south  write address: ``awvalid``, ``awready``, ``awaddr[11:0]``
+s_axi_w*             in/out           south  write data: ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
+s_axi_b*             in/out           south  write response: ``bvalid``, ``bready``, ``bresp[1:0]``
+s_axi_ar*            in/out           south  read address: ``arvalid``, ``arready``, ``araddr[11:0]``
+s_axi_r*             in/out           south  read data: ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+===================  =======  ======  =====  ==========================================================
 
 Load pipes
 ----------
@@ -231,6 +231,36 @@ A runtime that changes phase must update its tables in memory, write FLUSH, wait
 then write GOOD_MASK. A GOOD_MASK write with entries still queued is legal, and the writebacks then carry a mask value
 as the corrected-reference rule above allows.
 
+Where requests meet
+-------------------
+
+=====================================  ==========================================================================
+Requests                               Outcome
+=====================================  ==========================================================================
+two replayed loads on one page, both   one kind-1 request; every waiting load takes the same page state, and the
+missing in the TLB                     page is installed once
+two replayed loads of one object,      one kind-2 request; both take the same response
+both missing in the forwarding cache
+a load that misses while the response  it takes that response directly and sends no request
+for its page or object arrives
+two loads on one TLB set in a cycle    both read; the order is free because reads do not change the set
+a page install against a TLB read of   the read sees the set before or after the write; a read that the write
+the same way                           displaces is settled as the displaced-read rule says
+a forwarding install against a lookup  the lookup sees the set before or after the install, never half of it, and
+of the same set                        its result is the same either way
+a flush against fills in flight        the walk waits until every fill has returned and been installed or given
+                                       to its loads
+two FLUSH writes                       bits written before the walk starts join that flush; later ones start
+                                       another flush after it
+a register write against loads in      as the window above says; the order is free inside it
+flight
+a late trap against the lanes'         the lowest lane without its own verdict carries it, else it waits
+own verdicts
+two replayed loads with one tag        cannot happen under the ROB tag rule
+a GOOD_MASK write against queued       the writeback carries a value that the register held between the verdict
+entries                                and the handshake
+=====================================  ==========================================================================
+
 Resets
 ------
 
@@ -240,10 +270,10 @@ so both its assertion and its release take effect two edges after the pin change
 ==============  =====================  ==================================================================
 Reset           Minimum low time       Effect
 ==============  =====================  ==================================================================
-``rst_n``       4 ``clk`` cycles        clears the queue, miss registers, pending TLB write, writeback
+``rst_n``       4 ``clk`` cycles       clears the queue, miss registers, pending TLB write, writeback
                                        buffer, flush state and CTRL, GOOD_MASK and HEAP_BASE, then
                                        starts the walk of both structures
-``axi_rst_n``   4 ``axi_clk`` cycles    clears the AXI protocol state and drops a pending ``bvalid`` or
+``axi_rst_n``   4 ``axi_clk`` cycles   clears the AXI protocol state and drops a pending ``bvalid`` or
                                        ``rvalid``; the registers and the core keep their state
 ==============  =====================  ==================================================================
 

@@ -40,19 +40,19 @@ responses into the forwarding cache.
 Main sizes
 ----------
 
-===================================  ==============  ==============================================
-Item                                 Value           Derivation
-===================================  ==============  ==============================================
-load pipes                           4               one reference per pipe per cycle
-replay queue                         32 entries      parameter ``REPLAY_DEPTH``, 24 to 48 allowed
-barrier TLB                          2 x 64 sets     per pipe, two ``fakeram7_64x28``, four copies
-forwarding cache                     1,024 entries   256 sets x 4 ways, three ``fakeram_256x128``
-miss registers                       4               each owns one fill response buffer
-TLB macro area                       702 um2         8 x 14.63 x 6.0 um
-forwarding macro area                4,213 um2       3 x 16.72 x 84.0 um
-planned standard cells               48,000          about 6,000 um2
-core at 53% utilization              about 102 x 205 um  (6,000 + 4,916) / 0.53 = 20,600 um2 at 1:2
-===================================  ==============  ==============================================
+===================================  ===================  ==============================================
+Item                                 Value                Derivation
+===================================  ===================  ==============================================
+load pipes                           4                    one reference per pipe per cycle
+replay queue                         32 entries           parameter ``REPLAY_DEPTH``, 24 to 48 allowed
+barrier TLB                          2 x 64 sets          per pipe, two ``fakeram7_64x28``, four copies
+forwarding cache                     1,024 entries        256 sets x 4 ways, three ``fakeram_256x128``
+miss registers                       4                    each owns one fill response buffer
+TLB macro area                       702 um2              8 x 14.63 x 6.0 um
+forwarding macro area                4,213 um2            3 x 16.72 x 84.0 um
+planned standard cells               48,000               about 6,000 um2
+core at 53% utilization              about 102 x 205 um   (6,000 + 4,916) / 0.53 = 20,600 um2 at 1:2
+===================================  ===================  ==============================================
 
 The cell count is an estimate. It is driven mostly by the queue depth, so the depth is set within its allowed range
 to come nearest the planned size, and the throughput holds at any depth.

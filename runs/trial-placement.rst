@@ -54,22 +54,22 @@ passed.
 Worst path of each group
 ------------------------
 
-==============================  ==========  ====================================================================
-Group                           Slack (ps)  Worst path
-==============================  ==========  ====================================================================
-load pins to load register      +557        ``ld_valid[0]`` through an AND into a clock-gate enable
-load register to ``byp_kill``   +165        ``u_pipe2.load_value[25]``, five levels of AND/AOI, port buffer
-TLB read to verdict             +333        ``u_pipe3.u_tlb1.u_macro/rd_out[11]``, tag XOR and AND tree,
-                                            into ``u_pipe3.enq_valid``
-verdict register to pin         +103        verdict register to ``vd_replay[3]``
-forwarding read                 +253        data macro read through the way select to the writeback register
-writeback out                   +368
+==============================  =============  ====================================================================
+Group                           Slack (ps)     Worst path
+==============================  =============  ====================================================================
+load pins to load register      +557           ``ld_valid[0]`` through an AND into a clock-gate enable
+load register to ``byp_kill``   +165           ``u_pipe2.load_value[25]``, five levels of AND/AOI, port buffer
+TLB read to verdict             +333           ``u_pipe3.u_tlb1.u_macro/rd_out[11]``, tag XOR and AND tree,
+                                               into ``u_pipe3.enq_valid``
+verdict register to pin         +103           verdict register to ``vd_replay[3]``
+forwarding read                 +253           data macro read through the way select to the writeback register
+writeback out                   +368   
 fill port in / out              +344 / +254
-AXI inputs                      +905
-``axi_clk`` group               +436
-``clk`` group                   +5.6        ``u_pipe2.enq_valid`` through the slot pick of the four-lane enqueue,
-                                            fanned out to the 44 entries, into ``u_queue.object[1][510]``
-==============================  ==========  ====================================================================
+AXI inputs                      +905   
+``axi_clk`` group               +436   
+``clk`` group                   +5.6           ``u_pipe2.enq_valid`` through the slot pick of the four-lane enqueue,
+                                               fanned out to the 44 entries, into ``u_queue.object[1][510]``
+==============================  =============  ====================================================================
 
 The enqueue is the binding path. It starts at a pipe's verdict register in the west slice, computes which free slot
 each lane takes, and steers the entry fields into the chosen slot, which can be anywhere in the queue region. About
