@@ -58,4 +58,4 @@ help:
 include flow/flow.mk
 
 # the project's own simulation checks: scan shift and four-state reset
--include scripts/checks.mk
+include scripts/checks.mk

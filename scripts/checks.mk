@@ -1,0 +1,24 @@
+# Scan shift and four-state reset simulations
+
+.PHONY: scan-shift xcheck
+
+# Scan shift on the newest stitched database. A stage left over from an earlier run is older
+# than the stage that replaced its input, so the newest file is taken, not the latest stage.
+# SCAN_BREAK=CHAIN:FLOP skips one flop of a chain in a copy.
+SCAN_DIR   ?= $(BUILD)/scan
+SCAN_ODB   ?= $(filter-out /dev/null,$(firstword $(shell ls -t $(wildcard $(addprefix $(BLOCK_BUILD)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)) /dev/null)))
+SCAN_BREAK ?=
+
+scan-shift:
+	@mkdir -p $(SCAN_DIR) && set -o pipefail && \
+	  ODB="$(SCAN_ODB)" SCAN_DIR=$(SCAN_DIR) SCAN_BREAK=$(SCAN_BREAK) OPENROAD=$(OPENROAD) \
+	  scripts/scan_shift.sh 2>&1 | tee $(SCAN_DIR)/scan_shift.log
+
+# four-state reset on the RTL; XCHECK_BREAK=1 runs a copy with the bvalid reset removed
+XCHECK_DIR   ?= $(BUILD)/xcheck
+XCHECK_BREAK ?=
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR) && set -o pipefail && \
+	  XCHECK_DIR=$(XCHECK_DIR) XCHECK_BREAK=$(XCHECK_BREAK) PYTHON=$(PYTHON) \
+	  scripts/xcheck.sh 2>&1 | tee $(XCHECK_DIR)/xcheck.log
