@@ -27,6 +27,8 @@ step place make place
 step early make early
 step floorplan make check-floorplan
 step vt-mix make vt-mix
+step scan-shift make scan-shift
+step xcheck make xcheck
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "ci: $passed passed, $failed failed"
