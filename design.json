@@ -57,6 +57,7 @@
       "+test=fills",
       "+test=flush",
       "+test=fullqueue",
+      "+test=entries",
       "+test=resets",
       "+test=axi",
       "+test=rob",

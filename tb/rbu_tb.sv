@@ -457,6 +457,10 @@ module rbu_tb;
         weight[K_MISS] = 15;
         weight[K_WARM] = 15;
       end
+      "hot": begin
+        weight[K_WARM] = 100;
+        traffic_all_flagged = 1;
+      end
       "lookups": begin
         weight[K_GOOD] = 50;
         weight[K_WARM] = 50;
@@ -690,6 +694,7 @@ module rbu_tb;
   int     fill_latency_max = 4;
   int     fill_gap_percent = 0;
   bit     fill_hold = 0;
+  int     fill_allow = 0;
   bit     fill_previous_stall = 0;
   logic [41:0] fill_previous_addr;
   int     page_requests[longint];
@@ -736,9 +741,11 @@ module rbu_tb;
     fill_previous_addr = fill_req_addr;
 
     // responses in request order, at most one per cycle
-    if (rst_n && !fill_hold && fill_queue.size() != 0 && fill_queue[0].due <= cycle
+    if (rst_n && (!fill_hold || fill_allow > 0) && fill_queue.size() != 0 && fill_queue[0].due <= cycle
         && ($urandom % 100) >= fill_gap_percent) begin
       fill_t head = fill_queue.pop_front();
+      if (fill_hold)
+        fill_allow--;
       fill_rsp_valid <= 1'b1;
       fill_rsp_data <= head.kind == 3'd1 ? memory.page_response(head.addr[41:21])
                                          : memory.forward_response(head.addr[41:3]);
@@ -2217,18 +2224,11 @@ module rbu_tb;
     traffic_on = 0;
   endtask
 
-  // Admission at the free-count threshold and two back-to-back groups on a nearly
-  // full queue (R2)
-  task automatic test_full_queue();
-    logic [31:0] data;
-    int          depth;
-    int          replays;
-    int          earlier;
-        max_cycles = 20000;
-    setup_pools();
-    start_up(4'b0101, 18'($urandom) | 18'h10);
-
-    // nothing can leave while fill requests are refused, so occupancy counts replays
+  // Nothing can leave while fill requests are refused, so occupancy counts replays and
+  // the first refusal gives the depth. Fill requests stay refused on return.
+  task automatic infer_depth(output int depth);
+    int replays = 0;
+    depth = 0;
     fill_ready_percent = 0;
     max_latency = 100000;
     watch_traps = 1;
@@ -2245,7 +2245,6 @@ module rbu_tb;
       fail("the queue never refused a load; it admits past any allowed depth");
       return;
     end
-    replays = 0;
     foreach (watched_replays[k])
       if (watched_replays[k] <= first_trap_c0 - 2)
         replays++;
@@ -2254,6 +2253,20 @@ module rbu_tb;
     if (depth < MIN_DEPTH || depth > MAX_DEPTH)
       fail($sformatf("inferred queue depth %0d is outside 24 to 48", depth));
     admit_limit = depth - ADMIT_FREE;
+  endtask
+
+  // Admission at the free-count threshold and two back-to-back groups on a nearly
+  // full queue (R2)
+  task automatic test_full_queue();
+    logic [31:0] data;
+    int          depth;
+    int          earlier;
+    max_cycles = 20000;
+    setup_pools();
+    start_up(4'b0101, 18'($urandom) | 18'h10);
+    infer_depth(depth);
+    if (depth == 0)
+      return;
     read_status(data);
     if (int'(data[14:8]) != watched_replays.size())
       fail($sformatf("STATUS occupancy %0d, expected %0d", data[14:8], watched_replays.size()));
@@ -2385,6 +2398,305 @@ module rbu_tb;
     traffic_on = 0;
     drain();
     max_latency = 4000;
+  endtask
+
+  // One entry alone, gone before the next, so the free ring keeps its order
+  task automatic single_entry(int lane, logic [38:0] object);
+    present(lane, bad_ref(object), V_REPLAY);
+    step();
+    drain(400);
+  endtask
+
+  // Creator, waiter, trapper, page and taker, one a cycle (see the plan's queue slots)
+  task automatic entry_round(int epoch, ref int position, input logic [20:0] home);
+    logic [38:0] creator = fresh_object(home);
+    logic [38:0] waiter;
+    logic [38:0] trapper;
+    logic [20:0] number = fresh_page(40 + position % 20);
+    longint      start = cycle;
+    memory.set_forward(creator, relocated_to(39'({$urandom, $urandom})));
+    waiter = fresh_object(home);
+    memory.set_forward(waiter, relocated_to(39'({$urandom, $urandom})));
+    trapper = fresh_object(home);
+    memory.set_forward(trapper, unrelocated());
+    memory.set_page(number, page($urandom % 4, $urandom % 2));
+    fill_hold = 1;
+    fill_allow = 0;
+    present((epoch + position) % 4, bad_ref(creator), V_REPLAY, F_WRITEBACK);
+    step();
+    position++;
+    present((epoch + position) % 4, bad_ref(waiter), V_REPLAY, F_WRITEBACK);
+    step();
+    position++;
+    present((epoch + position) % 4, bad_ref(trapper), V_REPLAY, F_TRAP);
+    step();
+    position++;
+    present((epoch + position) % 4, bad_ref(object_on(number)), V_REPLAY);
+    step();
+    position++;
+    while (fill_queue.size() < 4 && cycle < start + 200)
+      step();
+    if (fill_queue.size() != 4)
+      fail($sformatf("entry round at slot %0d: %0d fill requests, expected 4", position, fill_queue.size()));
+    present((epoch + position) % 4, bad_ref(creator), V_REPLAY, F_WRITEBACK);
+    position++;
+
+    // Released four cycles after the taker's load, the response lands between the
+    // taker's tag read and the install's write of the same set.
+    step(4);
+    fill_allow = 1;
+    step(14);
+    fill_hold = 0;
+    drain(400);
+    if (requests_for_object(creator) != 1)
+      fail($sformatf("object %h requested %0d times, though the taker found its response held", creator,
+                     requests_for_object(creator)));
+  endtask
+
+  // An install waits at most eight cycles for each macro access, so four relocated
+  // responses must be installed behind a stream of hitting lookups. With a core reset in
+  // the stream, no install may survive the walk.
+  task automatic installs_behind_lookups(logic [20:0] home, bit with_reset);
+    reg_state_t  state = regs.latest();
+    logic [31:0] data;
+    logic [38:0] missing[4];
+    int          earlier;
+    warm_objects.delete();
+    for (int k = 0; k < 24; k++) begin
+      logic [38:0] object;
+      do
+        object = {home, 10'($urandom), 8'(k * 9)};
+      while (seen_objects.exists(longint'(object)) || memory.forwards.exists(longint'(object)));
+      memory.set_forward(object, relocated_to(39'({$urandom, $urandom})));
+      warm_objects.push_back(object);
+      present(k % 4, bad_ref(object), V_REPLAY, F_WRITEBACK);
+      step();
+      if (k % 4 == 3)
+        drain(300);
+    end
+    drain();
+    for (int k = 0; k < 4; k++) begin
+      do
+        missing[k] = {home, 10'($urandom), 8'(200 + k)};
+      while (seen_objects.exists(longint'(missing[k])) || memory.forwards.exists(longint'(missing[k])));
+      memory.set_forward(missing[k], relocated_to(39'({$urandom, $urandom})));
+    end
+    fill_latency_min = 2;
+    fill_latency_max = 2;
+    wb_ready_percent = 100;
+    for (int p = 0; p < 4; p++)
+      present(p, bad_ref(missing[p]), V_REPLAY, F_WRITEBACK);
+    set_profile("hot");
+    traffic_on = 1;
+    step();
+    if (with_reset) begin
+      step(30);
+      traffic_on = 0;
+      core_reset(4);
+      configure(1'b1, state.mask, state.base);
+      wait_ready();
+      memory.settle();
+      for (int p = 0; p < 4; p++) begin
+        earlier = requests_for_object(missing[p]);
+        present(p, bad_ref(missing[p]), V_REPLAY, F_WRITEBACK);
+        step();
+        drain(300);
+        if (requests_for_object(missing[p]) != earlier + 1)
+          fail($sformatf("object %h hit after the core reset's walk; an install survived the reset", missing[p]));
+      end
+      return;
+    end
+    step(250);
+    read_status(data);
+    if (data[18:16] != 0)
+      fail($sformatf("%0d miss registers still in use 250 cycles into a stream of hitting lookups; installs wait for ever behind lookups",
+                     data[18:16]));
+    step(50);
+    traffic_on = 0;
+    drain();
+    earlier = kind2_total;
+    for (int p = 0; p < 4; p++) begin
+      present(p, bad_ref(missing[p]), V_REPLAY, F_WRITEBACK);
+      step();
+    end
+    drain();
+    if (kind2_total != earlier)
+      fail("an object installed behind the lookup stream missed again");
+  endtask
+
+  // A page-state response is written into the TLB while every pipe reads in every cycle,
+  // so the write is forced and displaces the reads of its way in that cycle. One lane
+  // carries a load on a new page in each cycle of the window and the other lanes fail
+  // outside the window, which reads the TLB without writing an entry. Exactly one of the
+  // new pages is read in the forced cycle, and its response must not be installed, so
+  // exactly one of them misses again.
+  task automatic displaced_round(int lane, int release_at);
+    logic [20:0] written = fresh_page(30);
+    logic [20:0] numbers[12];
+    int          misses = 0;
+    longint      start = cycle;
+    memory.set_page(written, page(1 + $urandom % 3, 0));
+    fill_hold = 1;
+    fill_allow = 0;
+    present(lane, bad_ref(object_on(written)), V_REPLAY, F_WRITEBACK);
+    step();
+    while (fill_queue.size() < 1 && cycle < start + 100)
+      step();
+    for (int k = 0; k < 12; k++) begin
+      numbers[k] = fresh_page(32 + k);
+      memory.set_page(numbers[k], page(1 + $urandom % 3, 0));
+      for (int p = 0; p < 4; p++)
+        if (p == lane)
+          present(p, bad_ref(object_on(numbers[k])), V_REPLAY, F_WRITEBACK);
+        else
+          present(p, make_ref(bad_color_for(regs.latest().mask), regs.latest().base ^ 18'h1,
+                              object_on(numbers[k])), V_TRAP);
+      if (k == release_at)
+        fill_allow = 1;
+      step();
+    end
+    fill_hold = 0;
+    drain(400);
+    foreach (numbers[k]) begin
+      present(lane, bad_ref(object_on(numbers[k])), V_REPLAY, F_WRITEBACK);
+      step();
+    end
+    drain(400);
+    foreach (numbers[k])
+      if (requests_for_page(numbers[k]) > 1)
+        misses++;
+    if (misses != 1)
+      fail($sformatf("%0d of 12 pages read around a forced TLB write missed again, expected the one it displaced",
+                     misses));
+  endtask
+
+  // Every queue slot in each role of a round. After a core reset the k-th entry takes
+  // slot k, and single entries keep that order across the wrap. Rounds of an epoch go to
+  // slots first, first + 5 and so on, so none meets a slot that an earlier round has
+  // shuffled, and the epochs' first slots make each role meet every slot.
+  // The walk after a core reset must clear every set, the lowest ones included
+  task automatic cleared_by_reset(logic [20:0] home, logic [3:0] mask, logic [17:0] base);
+    logic [38:0] objects[4];
+    int          pages_before;
+    int          objects_before;
+    for (int k = 0; k < 4; k++) begin
+      objects[k] = {home, 10'($urandom), 8'(k)};
+      memory.set_forward(objects[k], relocated_to(39'({$urandom, $urandom})));
+      present(k, bad_ref(object_on(plain_pages[k])), V_REPLAY, F_WRITEBACK);
+      step();
+      present(k, bad_ref(objects[k]), V_REPLAY, F_WRITEBACK);
+      step();
+      drain(300);
+    end
+    core_reset(4);
+    configure(1'b1, mask, base);
+    wait_ready();
+    memory.settle();
+    pages_before = kind1_total;
+    objects_before = kind2_total;
+    for (int k = 0; k < 4; k++) begin
+      present(k, bad_ref(object_on(plain_pages[k])), V_REPLAY, F_WRITEBACK);
+      step();
+      present(k, bad_ref(objects[k]), V_REPLAY, F_WRITEBACK);
+      step();
+      drain(300);
+    end
+    if (kind1_total - pages_before < 5 || kind2_total - objects_before < 4)
+      fail($sformatf("after a core reset only %0d of 5 pages and %0d of 4 objects in sets 0 to 3 missed",
+                     kind1_total - pages_before, kind2_total - objects_before));
+  endtask
+
+  // The walk must wait while entries are queued, whatever their number. Color-only
+  // entries are held behind a stopped writeback port until exactly 16 are queued.
+  task automatic flush_waits_for_queue();
+    logic [31:0] data;
+    foreach (plain_pages[k]) begin
+      present(k % 4, bad_ref(object_on(plain_pages[k])), V_REPLAY, F_WRITEBACK);
+      step();
+      if (k % 4 == 3)
+        drain(300);
+    end
+    drain();
+    wb_ready_percent = 0;
+    max_latency = 100000;
+    data = '0;
+    for (int k = 0; k < 40 && data[14:8] < 16; k++) begin
+      present(k % 4, bad_ref(object_on(plain_pages[k % 32])), V_REPLAY, F_WRITEBACK);
+      step(12);
+      read_status(data);
+    end
+    if (data[14:8] != 16)
+      fail($sformatf("STATUS occupancy %0d with results held, expected to reach 16", data[14:8]));
+    axi_write(REG_FLUSH, 32'd1);
+    step(400);
+    read_status(data);
+    if (!data[0])
+      fail("the flush walk ran while 16 entries were still queued");
+    wb_ready_percent = 100;
+    wait_flush_done();
+    drain();
+    max_latency = 4000;
+  endtask
+
+  function automatic bit common_factor(int a, int b);
+    for (int k = 2; k <= a && k <= b; k++)
+      if (a % k == 0 && b % k == 0)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic test_entries();
+    int          depth;
+    int          padding = 0;
+    logic [20:0] home;
+    logic [3:0]  mask = 4'b1001;
+    logic [17:0] base = 18'($urandom) | 18'h40;
+    max_cycles = 40000;
+    setup_pools();
+    start_up(mask, base);
+    infer_depth(depth);
+    fill_ready_percent = 100;
+    drain();
+    max_latency = 4000;
+    if (depth == 0)
+      return;
+    home = reloc_pages[0];
+    for (int first = 1; first <= depth % 5 + 5; first++) begin
+      int position = 0;
+
+      // a core reset puts the free ring back in index order
+      if (first == 5) begin
+        installs_behind_lookups(home, 1);
+        position = 4;
+      end else begin
+        core_reset(4 + first % 3);
+        configure(1'b1, mask, base);
+        wait_ready();
+        memory.settle();
+      end
+      fill_latency_min = 1;
+      fill_latency_max = 1;
+      single_entry((first + position) % 4, object_on(home));
+      position++;
+      while (position < first) begin
+        single_entry((first + position) % 4, object_on(plain_pages[position]));
+        position++;
+      end
+      for (int round = 0; round < depth / 5; round++)
+        entry_round(first, position, home);
+    end
+    cleared_by_reset(home, mask, base);
+    flush_waits_for_queue();
+    installs_behind_lookups(home, 0);
+
+    // a round's 25 entries, padded to a count prime to the depth, step through every slot
+    while (common_factor(25 + padding, depth))
+      padding++;
+    for (int round = 0; round < depth + 20; round++) begin
+      displaced_round(round % 4, round < depth + 4 ? 2 : 1 + round % 4);
+      for (int k = 0; k < padding; k++)
+        single_entry(k % 4, object_on(plain_pages[k]));
+    end
   endtask
 
   // Resets alone and together, in mid-traffic and across a register write
@@ -2557,8 +2869,9 @@ module rbu_tb;
   // with loads running so that each write meets loads in its window
   task automatic test_axi();
     logic [31:0] data;
-    logic [11:0] offsets[12] = '{12'h000, 12'h004, 12'h008, 12'h00c, 12'h010, 12'h014, 12'h018, 12'h01c,
-                                 12'h020, 12'h400, 12'h7fc, 12'hffc};
+    logic [11:0] offsets[18] = '{12'h000, 12'h004, 12'h008, 12'h00c, 12'h010, 12'h014, 12'h018, 12'h01c,
+                                 12'h020, 12'h400, 12'h7fc, 12'hffc, 12'h024, 12'h048, 12'h084, 12'h104,
+                                 12'h208, 12'h804};
     max_cycles = 20000;
     setup_pools();
     start_up(4'b0110, 18'($urandom) | 18'h40);
@@ -2756,6 +3069,7 @@ module rbu_tb;
       "fills": test_fills();
       "flush": test_flush();
       "fullqueue": test_full_queue();
+      "entries": test_entries();
       "resets": test_resets();
       "axi": test_axi();
       "rob": test_rob();
