@@ -22,6 +22,7 @@ step() {
 
 step bench make bench
 step mutants make mutants
+step coverage make coverage
 step flow make ci-flow
 step place make place
 step early make early

@@ -41,7 +41,7 @@ GNU make. `make model` also needs the Debian package `rumur` and a C compiler.
 make ci
 ```
 
-This is what `.ci/run` runs. It checks the lock, design.json and every bench run, runs the mutants and the four-state reset simulation, takes the flow
+This is what `.ci/run` runs. It checks the lock, design.json and every bench run, runs the mutants, coverage and the four-state reset simulation, takes the flow
 through synthesis, floorplan, global placement (with the flow's own gates and their self-test) and detailed
 placement, runs `signoff run --early` on the placed database, holds it to the floorplan, scan and Vt-mix targets, and shifts a pattern through every scan chain.
 Its last line counts the steps that passed and failed.
