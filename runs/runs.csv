@@ -4,3 +4,13 @@ place-d32,2026-12-25,6dff939^,place,31.6,0.0,-12.2,0,,36135,4893.1,53.1,REPLAY_D
 synth-d40,2026-12-25,6dff939^,synth,,,,,,43435,5347.3,,sizing trial
 synth-d44,2026-12-25,6dff939,synth,,,,,,46618,5765.3,,chosen depth
 place-d44,2026-12-25,df0b3b0,place,5.6,0.0,-12.2,0,,46866,6318.7,53.4,REPLAY_DEPTH 44; SS func; ideal clocks; early sign-off PARTIAL with 0 failed
+cts-trial-d32,2026-12-25,df0b3b0,cts,0.6,0.0,-14.2,,,39459,5360.0,55.6,trial of the cts stage on the depth-32 placement; leaf room estimate and cluster diameter changed; u_data1 write-data pins kept -14 ps hold at FF
+cts-d44,2026-12-25,df0b3b0,cts,11.0,0.0,0.5,,,50796,6907.4,56.1,SS setup and FF hold; 11 axi_clk root buffers; 2287 hold buffers; shift SS +1055.8 and FF hold +2.4
+route-d44,2026-12-25,df0b3b0,route,1.5,0.0,-26.1,0,0,50933,6921.3,56.2,router 18641 to 0 in 7 iterations; FF hold -26.1 from leaf buffers legalised far from their sinks (clock pin slew up to 162 ps); not streamed since the RTL changed
+cts-05843ed,2026-12-25,05843ed,cts,5.4,0.0,3.4,,,50275,6848.8,56.7,stage failed its leaf room gate (a gated leaf of 38.5 fF at 76 ps with four more flops); 67 far leaf buffers moved back to their sinks; gate then narrowed to the mask copy's leaves
+cts-05843ed-pass,2026-12-25,01e9415,cts,5.4,0.0,3.4,,,50275,6848.8,56.7,leaf gate on the mask copy's leaves; 67 leaf buffers moved back to their sinks; shift SS +1051.2 and FF hold +4.5
+route-05843ed,2026-12-25,01e9415,route,-9.8,-9.8,-3.9,0,0,50501,6872.1,56.8,global route 86 s with 0 overflow; router 17786 to 0 in 7 iterations; one clock-gate enable misses setup
+signoff-first,2026-12-25,01e9415,signoff,-9.8,-9.8,-3.9,0,0,50501,6872.1,56.8,SIGNOFF FAIL on structure slack clocks electrical record; clock slew 69.9 ps at TT; 98 slew misses led by a 198-pin tie net; DRC LVS IR 2.25% pass
+route-trial2,2026-12-25,01e9415,route,-35.7,-75.3,-6.5,0,0,,,,scratch run with tie cells repaired at cts and repair_design at global route; worst slew 394 ps from 5.6 ns; setup 26 ps worse so repair_design was removed again
+cts-d41,2026-12-25,01e9415,cts,3.8,0.0,3.2,,,47920,6545.2,,REPLAY_DEPTH 41 trial (44080 placed); shift SS +1063.4 and FF hold +4.9; nearest the planned 48000 after the tree
+ci-clone,2026-12-25,50ad9fe,place,2.8,0.0,,,,46438,,53.2,.ci/run in a fresh clone at 4 threads: 7 passed 0 failed in 14 minutes

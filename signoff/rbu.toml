@@ -79,3 +79,37 @@ input_ns = [0.0, 0.1]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.1]
+
+# Outputs that the interface fixes: the kind field's top bit (kinds 1 and 2 only), the
+# corrected reference's aligned low bits, OKAY responses, and read-data bits above the
+# widest register (STATUS ends at bit 18)
+[[allow]]
+what = "constant_output"
+names = [
+    "fill_req_addr[2]", "wb_ref[0]", "wb_ref[1]", "wb_ref[2]", "s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]",
+    "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]",
+    "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]",
+]
+reason = "the interface fixes these bits: fill kinds are 1 and 2, references are 8-byte aligned, every response is OKAY, and no register has bits above 18"
+
+# Inputs that carry nothing the interface uses: response bits above the to-offset, the
+# byte offset of AXI addresses, and write data above the widest writable register
+[[allow]]
+what = "unread_input"
+names = [
+    "fill_rsp_data[42]", "fill_rsp_data[43]", "fill_rsp_data[44]", "fill_rsp_data[45]", "fill_rsp_data[46]", "fill_rsp_data[47]", "fill_rsp_data[48]", "fill_rsp_data[49]",
+    "fill_rsp_data[50]", "fill_rsp_data[51]", "fill_rsp_data[52]", "fill_rsp_data[53]", "fill_rsp_data[54]", "fill_rsp_data[55]", "fill_rsp_data[56]", "fill_rsp_data[57]",
+    "fill_rsp_data[58]", "fill_rsp_data[59]", "fill_rsp_data[60]", "fill_rsp_data[61]", "fill_rsp_data[62]", "fill_rsp_data[63]", "fill_rsp_data[64]", "fill_rsp_data[65]",
+    "fill_rsp_data[66]", "fill_rsp_data[67]", "fill_rsp_data[68]", "fill_rsp_data[69]", "fill_rsp_data[70]", "fill_rsp_data[71]", "fill_rsp_data[72]", "fill_rsp_data[73]",
+    "fill_rsp_data[74]", "fill_rsp_data[75]", "fill_rsp_data[76]", "fill_rsp_data[77]", "fill_rsp_data[78]", "fill_rsp_data[79]", "fill_rsp_data[80]", "fill_rsp_data[81]",
+    "fill_rsp_data[82]", "fill_rsp_data[83]", "fill_rsp_data[84]", "fill_rsp_data[85]", "fill_rsp_data[86]", "fill_rsp_data[87]", "fill_rsp_data[88]", "fill_rsp_data[89]",
+    "fill_rsp_data[90]", "fill_rsp_data[91]", "fill_rsp_data[92]", "fill_rsp_data[93]", "fill_rsp_data[94]", "fill_rsp_data[95]", "fill_rsp_data[96]", "fill_rsp_data[97]",
+    "fill_rsp_data[98]", "fill_rsp_data[99]", "fill_rsp_data[100]", "fill_rsp_data[101]", "fill_rsp_data[102]", "fill_rsp_data[103]", "fill_rsp_data[104]", "fill_rsp_data[105]",
+    "fill_rsp_data[106]", "fill_rsp_data[107]", "fill_rsp_data[108]", "fill_rsp_data[109]", "fill_rsp_data[110]", "fill_rsp_data[111]", "fill_rsp_data[112]", "fill_rsp_data[113]",
+    "fill_rsp_data[114]", "fill_rsp_data[115]", "fill_rsp_data[116]", "fill_rsp_data[117]", "fill_rsp_data[118]", "fill_rsp_data[119]", "fill_rsp_data[120]", "fill_rsp_data[121]",
+    "fill_rsp_data[122]", "fill_rsp_data[123]", "fill_rsp_data[124]", "fill_rsp_data[125]", "fill_rsp_data[126]", "fill_rsp_data[127]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+    "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+    "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+    "s_axi_wstrb[3]",
+]
+reason = "fill responses use bits 41:0 only, registers are decoded on address bits 11:2, and no writable register has bits above 17, so byte lane 3 and data bits 31:18 are never stored"

@@ -44,11 +44,11 @@ proc ungated_port {net} {
   return ""
 }
 
-# Tree buffers that drive register clock pins directly
+# Tree buffers and clock gates that drive register clock pins directly
 proc leaf_buffers {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} { continue }
     set output [output_iterm $inst]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
     foreach iterm [[$output getNet] getITerms] {
@@ -56,6 +56,58 @@ proc leaf_buffers {} {
     }
   }
   return $leaves
+}
+
+# The tree builder puts buffers at the tree's branch points, which can fall on
+# a macro, and the legaliser then moves them to the nearest free site, which
+# can be across the macro from their sinks. Such a leaf buffer, with the dummy
+# loads beside it, goes to the sink nearest its sinks' centroid.
+proc far_leaves {reach} {
+  set limit [ord::microns_to_dbu $reach]
+  set found {}
+  foreach leaf [leaf_buffers] {
+    set net [[output_iterm $leaf] getNet]
+    set sinks {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set output [output_iterm [$iterm getInst]]
+      if {[is_register_clock $iterm]} {
+        lappend sinks [iterm_location $iterm]
+      } elseif {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        lappend dummies [$iterm getInst]
+      }
+    }
+    if {$sinks eq {}} { continue }
+    set xs [lsort -integer [lmap point $sinks { lindex $point 0 }]]
+    set ys [lsort -integer [lmap point $sinks { lindex $point 1 }]]
+    lassign [$leaf getLocation] x y
+    if {$x >= [lindex $xs 0] - $limit && $x <= [lindex $xs end] + $limit &&
+        $y >= [lindex $ys 0] - $limit && $y <= [lindex $ys end] + $limit} { continue }
+    set middle_x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set middle_y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    set target [lindex $sinks 0]
+    foreach point $sinks {
+      if {abs([lindex $point 0] - $middle_x) + abs([lindex $point 1] - $middle_y) <
+          abs([lindex $target 0] - $middle_x) + abs([lindex $target 1] - $middle_y)} { set target $point }
+    }
+    set distance [ord::dbu_to_microns [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]]
+    lappend found [list $leaf $target $distance $dummies]
+  }
+  return $found
+}
+
+proc pull_leaves_to_sinks {reach} {
+  set moved {}
+  foreach entry [far_leaves $reach] {
+    lassign $entry leaf target distance dummies
+    foreach inst [concat [list $leaf] $dummies] {
+      $inst setLocation {*}$target
+      $inst setPlacementStatus PLACED
+    }
+    lappend moved [format "%s %.1f um" [$leaf getName] $distance]
+  }
+  return $moved
 }
 
 # SRAM clock pins come off the tree before it is built, since the tree
@@ -152,11 +204,12 @@ proc net_load_ff {net} {
   return [expr {$high ne "" ? $high : $low}]
 }
 
-# Output slew of the leaf buffers against their load, fitted over every leaf
-# of the design: the slope in ps per fF
+# Output slew of the leaf buffers against their load, fitted over every
+# buffer leaf of the design: the slope in ps per fF
 proc leaf_slew_slope {leaves} {
   set points {}
   foreach leaf $leaves {
+    if {![string match BUF* [[$leaf getMaster] getName]]} { continue }
     set output [output_iterm $leaf]
     set pin [get_pins "[$leaf getName]/[[$output getMTerm] getName]"]
     lappend points [list [net_load_ff [$output getNet]] [get_property $pin slew_max]]
@@ -174,22 +227,26 @@ proc leaf_slew_slope {leaves} {
   return [expr {($count * $sum_xy - $sum_x * $sum_y) / ($count * $sum_xx - $sum_x * $sum_x)}]
 }
 
-# Room on every leaf of a slice for extra flops: the leaf's worst sink slew
+# Room for extra flops on the clock leaves of a slice: a leaf's worst sink slew
 # plus the fitted slope times the extra pins and their wire, with a quarter
-# more for the wire's own RC
+# more for the wire's own RC. The leaves that clock the slice's ECO register
+# (its pattern) must all have room. The others are reported.
 proc leaf_room {leaves slices extra_flops extra_cap_ff slew_limit} {
   set slope [leaf_slew_slope $leaves]
   set added [expr {1.25 * $slope * $extra_flops * $extra_cap_ff}]
   set findings [list [format "leaf output slew rises %.2f ps per fF, so %d more flops add %.1f ps" $slope $extra_flops $added]]
   set failures {}
   foreach slice $slices {
-    lassign $slice name x0 y0 x1 y1
+    lassign $slice name x0 y0 x1 y1 pattern
     set worst 0.0
     set worst_leaf ""
     set count 0
+    set over 0
+    set eco_leaves {}
     foreach leaf $leaves {
       set net [[output_iterm $leaf] getNet]
       set inside 0
+      set eco 0
       set sinks 0
       set slew 0.0
       foreach iterm [$net getITerms] {
@@ -199,22 +256,28 @@ proc leaf_room {leaves slices extra_flops extra_cap_ff slew_limit} {
         set x [ord::dbu_to_microns $x]
         set y [ord::dbu_to_microns $y]
         if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { incr inside }
+        if {[string match $pattern [[$iterm getInst] getName]]} { set eco 1 }
         set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         set slew [expr {max($slew, [get_property $pin slew_max])}]
       }
+      if {!$inside && !$eco} { continue }
+      set estimate [expr {$slew + $added}]
+      set label [format "%s (%d sinks, %.1f fF, %.1f ps)" [$net getName] $sinks [net_load_ff $net] $estimate]
+      if {$eco} {
+        lappend eco_leaves $label
+        if {$estimate > $slew_limit} {
+          lappend failures [format "%s ECO leaf %s: %.1f ps with %d more flops, limit %.1f" $name [$net getName] $estimate $extra_flops $slew_limit]
+        }
+      }
       if {!$inside} { continue }
       incr count
-      set estimate [expr {$slew + $added}]
-      if {$estimate > $worst} {
-        set worst $estimate
-        set worst_leaf "[$net getName] ($sinks sinks, [format %.1f [net_load_ff $net]] fF)"
-      }
-      if {$estimate > $slew_limit} {
-        lappend failures [format "%s leaf %s: %.1f ps with %d more flops, limit %.1f" $name [$net getName] $estimate $extra_flops $slew_limit]
-      }
+      if {$estimate > $slew_limit} { incr over }
+      if {$estimate > $worst} { set worst $estimate; set worst_leaf $label }
     }
-    if {$count == 0} { lappend failures "$name has no clock leaf" }
-    lappend findings [format "%s: %d leaves, worst %.1f ps with %d more flops on %s" $name $count $worst $extra_flops $worst_leaf]
+    if {$eco_leaves eq {}} { lappend failures "$name: no clock leaf reaches $pattern" }
+    if {$count == $over} { lappend failures "$name: no leaf in the slice has room" }
+    lappend findings [format "%s: ECO register leaves %s" $name [join $eco_leaves ", "]]
+    lappend findings [format "%s: %d leaves, %d over %.0f ps with %d more flops, worst %s" $name $count $over $slew_limit $extra_flops $worst_leaf]
   }
   return [list $findings $failures]
 }

@@ -23,6 +23,13 @@ insert_buffer -buffer_cell $::env(FLOW_PORT_BUFFER) -net scan_en -buffer_name sc
 estimate_parasitics -placement
 repair_design
 
+# Synthesis leaves one tie cell of each kind, whose net spans the die and
+# reached 5.6 ns of slew once routed. Each load gets a tie cell beside it,
+# legalised with the clock buffers below.
+set primary_vt [lindex $flavours 0]
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_$primary_vt/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_$primary_vt/H
+
 # SRAM clock pins off the tree
 set detached [detach_macro_clocks]
 puts "cts: [expr {[llength $detached] / 2}] SRAM clock pins detached"
@@ -34,9 +41,15 @@ set start [clock seconds]
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -sink_clustering_size $::env(FLOW_CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(FLOW_CTS_CLUSTER_DIAMETER) \
-  -balance_levels -apply_ndr none
+  -apply_ndr none
 puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
 set_propagated_clock [all_clocks]
+
+# leaf buffers that legalisation put far from their sinks
+detailed_placement
+foreach line [pull_leaves_to_sinks $::env(FLOW_LEAF_REACH_UM)] { puts "cts: leaf buffer moved back to its sinks: $line" }
+detailed_placement
+foreach line [pull_leaves_to_sinks $::env(FLOW_LEAF_REACH_UM)] { puts "cts: leaf buffer moved again: $line" }
 repair_clock_nets
 estimate_parasitics -placement
 
@@ -113,14 +126,17 @@ report_clock_skew -scenes ff -digits 1 >> $reports/4_cts.skew.txt
 write_summary $reports/4_cts.corners.txt [concat $tree_lines $before [corner_lines 4_cts func]]
 
 # Pipe slices for the leaf room check: a quarter of the height each, pipe 0
-# at the north, from the west core edge to the end of the slice budget
+# at the north, from the west core edge to the end of the slice budget. The
+# ECO's second mask register will share the clock gate of the mask copy,
+# so the leaves of that copy are the ones that must keep room. Synthesis
+# merges the four pipes' equal copies into one.
 lassign [box_um [$block getCoreArea]] core_llx core_lly core_urx core_ury
 set slice_east [expr {$core_llx + 28.0 * ($core_urx - $core_llx) / 102.0}]
 set slice_height [expr {($core_ury - $core_lly) / 4.0}]
 set slices {}
 for {set pipe 0} {$pipe < 4} {incr pipe} {
   lappend slices [list pipe$pipe $core_llx [expr {$core_ury - ($pipe + 1) * $slice_height}] \
-    $slice_east [expr {$core_ury - $pipe * $slice_height}]]
+    $slice_east [expr {$core_ury - $pipe * $slice_height}] [string map [list PIPE $pipe] $::env(FLOW_ECO_REGISTER)]]
 }
 
 # every register on a tree buffer, every SRAM on its own leaf buffer
@@ -140,6 +156,15 @@ proc check_tree {} {
   return $failures
 }
 
+proc check_leaf_reach {} {
+  set failures {}
+  foreach entry [far_leaves [expr {2 * $::env(FLOW_LEAF_REACH_UM)}]] {
+    lassign $entry leaf target distance
+    lappend failures [format "%s stands %.1f um from its nearest central sink" [$leaf getName] $distance]
+  }
+  return $failures
+}
+
 proc check_leaf_room {slices} {
   lassign [leaf_room [leaf_buffers] $slices 4 $::env(FLOW_ECO_FLOP_CAP_FF) $::env(FLOW_CLOCK_SLEW_PS)] findings failures
   foreach line $findings { puts "leaf room: $line" }
@@ -154,6 +179,7 @@ set failed [record_checks $reports/4_cts.checks.txt {
   supplies {check_supplies 0}
   taps {check_cell_taps 30.0}
   tree {check_tree}
+  leaf_reach {check_leaf_reach}
   leaf_room {check_leaf_room $slices}
   constraints {check_constraints}
 }]

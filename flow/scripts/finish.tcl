@@ -16,17 +16,18 @@ proc check_fill {} {
   set site_area 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set site_area [expr {$site_area + double([$box dx]) * [$box dy]}]
+    set site_area [expr {$site_area + [$box dx] * [$box dy]}]
   }
   set cell_area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} { continue }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
   }
-  set empty [expr {1.0 - $cell_area / $site_area}]
-  puts [format "fill: rows %.1f um2, cells %.1f um2" [expr {$site_area * 1e-6}] [expr {$cell_area * 1e-6}]]
-  if {abs($empty) > 1e-4} { return [list [format "rows are %.3f%% empty" [expr {100 * $empty}]]] }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set empty [expr {double($site_area - $cell_area) / $dbu / $dbu}]
+  puts [format "fill: rows %.1f um2, cells %.1f um2" [expr {double($site_area) / $dbu / $dbu}] [expr {double($cell_area) / $dbu / $dbu}]]
+  if {$site_area != $cell_area} { return [list [format "%.4f um2 of the rows is empty" $empty]] }
   return {}
 }
 

@@ -29,7 +29,7 @@ foreach {layer adjustment} $::env(FLOW_GRT_LAYER_ADJUSTMENTS) {
 }
 
 # Global route fails on any overflow that its congestion iterations leave.
-pin_access -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+pin_access
 set start [clock seconds]
 if {[catch {
   global_route -congestion_iterations 100 -verbose \
@@ -64,7 +64,6 @@ save_stage 5_1_grt
 # detailed route
 set start [clock seconds]
 detailed_route -output_drc $reports/5_route.drc.rpt -output_maze $results/5_route.maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(FLOW_DRT_END_ITERATION) -drc_report_iter_step 5 -verbose 1
 puts "detailed_route: [expr {[clock seconds] - $start}] s"
 set violations [drt::detailed_route_num_drvs]
