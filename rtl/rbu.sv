@@ -5,7 +5,7 @@
 // control registers sit behind an AXI4-Lite slave on axi_clk, which is divided from clk.
 
 module rbu #(
-    parameter int REPLAY_DEPTH = 44
+    parameter int REPLAY_DEPTH = 41
 ) (
     input  logic          clk,
     input  logic          axi_clk,

@@ -2,7 +2,7 @@
 // and flush control.
 
 module rbu_backend #(
-    parameter int REPLAY_DEPTH = 44
+    parameter int REPLAY_DEPTH = 41
 ) (
     input  logic              clk,
     input  logic              rst,

@@ -6,7 +6,7 @@
 // entries that end in a trap are offered one at a time as the late trap.
 
 module rbu_replay_queue #(
-    parameter int REPLAY_DEPTH = 44
+    parameter int REPLAY_DEPTH = 41
 ) (
     input  logic              clk,
     input  logic              rst,

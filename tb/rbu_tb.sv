@@ -2363,9 +2363,11 @@ module rbu_tb;
         step();
       end
       step(4);
+      // the last eight as two groups of four in back-to-back cycles, whatever the depth
       for (int k = depth - ADMIT_FREE; k < depth; k++) begin
-        present(k % 4, bad_ref(objects[k]), V_REPLAY);
-        if (k % 4 == 3)
+        int lane = (k - depth + ADMIT_FREE) % 4;
+        present((lane + pass) % 4, bad_ref(objects[k]), V_REPLAY);
+        if (lane == 3)
           step();
       end
       step(6);
