@@ -61,9 +61,11 @@ module rbu_pipe (
     localparam logic [1:0] KIND_PAGE = 2'd2;
 
     // register copies
-    logic        enable_copy;
-    logic [3:0]  mask_copy;
-    logic [17:0] base_copy;
+    // Kept apart from the other pipes' equal copies, which synthesis would otherwise merge into
+    // one register and so undo the point of a copy inside each slice.
+    (* keep *) logic        enable_copy;
+    (* keep *) logic [3:0]  mask_copy;
+    (* keep *) logic [17:0] base_copy;
 
     always_ff @(posedge clk) begin
         if (copy_load) begin
