@@ -286,4 +286,6 @@ signoff: $(BLOCK_BUILD)/final.gds
 	  | tee $(FLOW_LOGS)/vt_mix.log || status=1; \
 	$(PYTHON_EXE) scripts/check_m7_bands.py $(BLOCK_BUILD)/final.gds --top $(DESIGN) 2>&1 \
 	  | tee $(FLOW_LOGS)/check_m7_bands.log || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(BLOCK_BUILD)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status

@@ -4,30 +4,39 @@
 color in the cycle after it arrives, kills the speculative bypass of a bad one, and then corrects it in the
 background: it finds the page state in a per-pipe barrier TLB, looks the object up in a 1,024-entry forwarding cache
 when the page is relocating, and writes the corrected reference back to the ROB. It is a flat ASAP7 hard block at
-900 MHz with 11 SRAM macros, and this repository holds everything from the specification to the placed database.
+900 MHz with 11 SRAM macros, and this repository holds everything from the specification to the GDS.
 
-![Placement: pipe registers in blue along the west pins, replay queue in orange, correction pipeline in green, miss registers in red, macros in grey](runs/layout_place.png)
+![Placement at depth 44: pipe registers in blue along the west pins, replay queue in orange, correction pipeline in green, miss registers in red, macros in grey](runs/layout_place.png)
 
-The block is **not signed off**. It has been taken through placement. The clock tree, routing, GDS and the full
-sign-off run are the next stage, so the rows below that need a routed layout are still open.
+The block is **not signed off**. The first whole sign-off run (at `REPLAY_DEPTH` 44) gave SIGNOFF FAIL with 24 checks
+passed and five failed, each listed with its figure in `signoff/pending`. The depth has since been set to 41, and that
+revision has been taken through the clock tree but not yet routed.
 
 ## Targets and results
 
+Runs are named as in `runs/runs.csv`. Figures through the SRAM macros rest on their typical-only view and are
+estimates.
+
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| references checked per cycle | at least 4.0 | 4.000 | `make bench`, run `test=workload` | 05843ed |
-| forwarding lookups per cycle | at least 1.0 | 1.000 (0.227 with mixed traffic, not held to 1.0) | `make bench`, run `test=workload` | 05843ed |
-| bench runs on the RTL | all pass | 10 of 10 | `make bench` | 05843ed |
-| clock | 900 MHz (1.111 ns) at SS, 5% OCV, 35 ps | placed WNS +5.6 ps, TNS 0 (ideal clocks, estimate through macros) | `place-d44` in runs/runs.csv | df0b3b0 |
-| placed cells | about 48,000 | 46,866 at `REPLAY_DEPTH` 44 | `place-d44` | df0b3b0 |
-| starting utilization | 53% | 53.4% (cells, taps and macros) | `place-d44` | df0b3b0 |
-| SLVT share | at most 28% | 0.01% | `make vt-mix` on `place-d44` | df0b3b0 |
-| outline | about twice as tall as wide | die 104.544 x 209.52 um, not frozen yet | `place-d44` | df0b3b0 |
-| M7 bands | left empty | 9 bands blocked, 0 shapes in them (placed) | `make check-floorplan` | df0b3b0 |
-| port budgets, uncertainty, derates | as specified | early sign-off: sdc, constrained, exceptions pass | `make early` | df0b3b0 |
-| setup and hold after routing, both modes | no violation | not run yet | | |
-| static IR drop | at most 3% per rail | not run yet | | |
-| DRC at macro pins | zero | not routed yet | | |
+| references checked per cycle | at least 4.0 | 4.000 | `make bench`, `test=workload` | c3de573 |
+| forwarding lookups per cycle | at least 1.0 | 1.000 (0.239 with mixed traffic, not held to 1.0) | `make bench`, `test=workload` | c3de573 |
+| bench runs on the RTL | all pass | 11 of 11 (also at depths 24 and 45; one check fails at 48) | `make bench` | c3de573 |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff-first` | 01e9415 |
+| setup at SS, func, 900 MHz | no violation | -9.8 ps routed (one clock-gate enable); +3.8 ps after the tree at depth 41 | `signoff-first`, `cts-d41` | 01e9415 |
+| hold at FF, both modes | no violation | -3.9 ps routed (three scan-in pins) | `signoff-first` | 01e9415 |
+| setup and hold, shift | no violation | +1,052 ps setup at SS, hold as func | `signoff-first` | 01e9415 |
+| port registers near the mean arrival | 5% of the period (55.5 ps) | 43.9 ps | `signoff-first` | 01e9415 |
+| clock-pin slew at TT | at most 60 ps | 69.9 ps on 6 pins | `signoff-first` | 01e9415 |
+| data slew at SS | Liberty's 320 ps | 98 pins over, led by one tie net (5.6 ns) | `signoff-first` | 01e9415 |
+| placed cells | about 48,000 | 47,920 after the tree at depth 41; 50,501 routed at depth 44 | `cts-d41`, `signoff-first` | 01e9415 |
+| starting utilization | 53% | 53.4% placed, 56.8% routed (depth 44) | `place-d44`, `signoff-first` | df0b3b0, 01e9415 |
+| SLVT share | at most 28% | 0.59% | `signoff-first` | 01e9415 |
+| static IR drop | at most 3% per rail | 2.25% (15.7 mV) | `signoff-first` | 01e9415 |
+| DRC, at macro pins too | zero | 0 DRC, 0 router violations | `signoff-first` | 01e9415 |
+| M7 bands | left empty | 9 bands, no shape in them in the GDS | `signoff-first` (`check_m7_bands.py`) | 01e9415 |
+| power, workload | estimate | 68.5 mW, 58.3 mW of it the macros' stated figures | `signoff-first` | 01e9415 |
+| outline | about twice as tall as wide | die 104.5 x 209.5 um at depth 44, not frozen | `place-d44` | df0b3b0 |
 
 ## Tools
 
@@ -50,7 +59,9 @@ Its last line counts the steps that passed and failed.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `global-place`, `place` | flow stages, each saving a database under `build/rbu/` |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `finish`, `gds` | flow stages, each saving a database under `build/rbu/` |
+| `make signoff` | rebuilds the block to GDS and runs the whole sign-off with our own checks |
+| `make scan-shift`, `xcheck` | scan shift through every chain, and the four-state reset simulation |
 | `make bench`, `mutants`, `coverage` | sign-off's function checks on the RTL |
 | `make early`, `check-floorplan`, `vt-mix` | checks on the placed database |
 | `make model` | the two Murphi models of the replay, fill and flush rules (outside CI) |
@@ -69,5 +80,5 @@ Its last line counts the steps that passed and failed.
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
 
-Figures through the SRAM macros rest on their typical-only timing view, derated by 10%, and are estimates. The block
-is one flat level, so flat timing across a hierarchy does not apply.
+The block is one flat level, so flat timing across a hierarchy does not apply. Where `signoff` cannot judge an item,
+the item stays in `signoff/pending` and our own smallest check stands in.

@@ -142,3 +142,21 @@ cells splits their arcs differently from the slow view.
 
 STA-1140 is not an error either: the macros have one Liberty view, which is
 read for both corners.
+
+## Clock tree, routing and GDS
+
+| Target | Result | Database |
+|---|---|---|
+| `make cts` | `scan_en` buffered, one tie cell per load, trees for `clk` and `axi_clk`, SRAM clocks on register leaves, `axi_clk` balanced to `clk`, setup and hold repair | `4_cts.odb` |
+| `make route` | global route (fails on any overflow), one repair round, detailed route, extraction | `5_1_grt.odb`, `5_route.odb` |
+| `make finish` | fill, `global_connect`, final database and DEF | `6_final.odb`, `final.def` |
+| `make gds` | GDS streamed with the platform's layer map, fakerams as black boxes | `final.gds` |
+| `make signoff` | all of the above, `signoff run` in both modes at SS, TT and FF, and our own checks | |
+
+The SRAM clock pins are taken off before `clock_tree_synthesis`, which would otherwise give them a tree of their own
+that arrives well before the flops, and each is then driven by a buffer of its own from the nearest ungated leaf.
+`axi_clk` has only 60 sinks, so BUFx12 stages are added at its root until its mean arrival at SS is within half a
+buffer of `clk`'s. Leaves take at most 16 sinks within 20 um, and the stage fails if the leaves of a slice's register
+copies would exceed 60 ps of slew at SS with the four flops that the second-mask change adds. After the tree the
+constraints are read again, so the port budgets count from the tree's mean arrival. The runs are recorded in
+`runs/clock-tree.rst`, `runs/route.rst` and `runs/signoff-first.rst`.
