@@ -12,5 +12,6 @@ cts-05843ed-pass,2026-12-25,01e9415,cts,5.4,0.0,3.4,,,50275,6848.8,56.7,leaf gat
 route-05843ed,2026-12-25,01e9415,route,-9.8,-9.8,-3.9,0,0,50501,6872.1,56.8,global route 86 s with 0 overflow; router 17786 to 0 in 7 iterations; one clock-gate enable misses setup
 signoff-first,2026-12-25,01e9415,signoff,-9.8,-9.8,-3.9,0,0,50501,6872.1,56.8,SIGNOFF FAIL on structure slack clocks electrical record; clock slew 69.9 ps at TT; 98 slew misses led by a 198-pin tie net; DRC LVS IR 2.25% pass
 route-trial2,2026-12-25,01e9415,route,-35.7,-75.3,-6.5,0,0,,,,scratch run with tie cells repaired at cts and repair_design at global route; worst slew 394 ps from 5.6 ns; setup 26 ps worse so repair_design was removed again
+place-d41,2026-12-25,01e9415,place,58.2,0.0,-10.2,,,44080,5983.3,53.8,REPLAY_DEPTH 41 trial; die 102.816 x 205.2 um; ideal clocks
 cts-d41,2026-12-25,01e9415,cts,3.8,0.0,3.2,,,47920,6545.2,,REPLAY_DEPTH 41 trial (44080 placed); shift SS +1063.4 and FF hold +4.9; nearest the planned 48000 after the tree
 ci-clone,2026-12-25,50ad9fe,place,2.8,0.0,,,,46438,,53.2,.ci/run in a fresh clone at 4 threads: 7 passed 0 failed in 14 minutes

@@ -36,7 +36,8 @@ estimates.
 | DRC, at macro pins too | zero | 0 DRC, 0 router violations | `signoff-first` | 01e9415 |
 | M7 bands | left empty | 9 bands, no shape in them in the GDS | `signoff-first` (`check_m7_bands.py`) | 01e9415 |
 | power, workload | estimate | 68.5 mW, 58.3 mW of it the macros' stated figures | `signoff-first` | 01e9415 |
-| outline | about twice as tall as wide | die 104.5 x 209.5 um at depth 44, not frozen | `place-d44` | df0b3b0 |
+| outline | about twice as tall as wide | die 102.8 x 205.2 um at depth 41, not frozen | `place-d41` | 01e9415 |
+| placed setup at SS, ideal clocks | within 5% of the period (-56 ps) | +58.2 ps at depth 41, +5.6 ps at depth 44 | `place-d41`, `place-d44` | 01e9415, df0b3b0 |
 
 ## Tools
 
