@@ -24,9 +24,9 @@ Depth  Synthesized cells   Placed cells    Note
 Placement adds about 0.5% to the synthesized count here, so depth 45 would place near 47,700 and 46 near 48,500. We
 took 44 before the clock tree was built, expecting the tree and the hold buffers at the macro pins to add a few
 hundred to a few thousand cells. The first tree (``clock-tree.rst``) added more than that: 50,796 cells after the
-tree and hold repair at depth 44. Counted at placement, 45 comes nearest the planned 48,000. Counted in the final
-layout, about 41 would. The depth therefore stays at 44 until the routed count is known, and is fixed at RTL freeze
-together with the outline.
+tree and hold repair at depth 44, and 50,501 routed. A trial at depth 41 then gave 44,080 cells at placement (SS
+setup +58.2 ps, die 102.8 x 205.2 um) and 47,920 after the tree and hold repair, so the depth was set to 41, the
+value nearest the planned 48,000 in the layout that ships.
 
 Placed result
 -------------
