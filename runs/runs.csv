@@ -15,3 +15,4 @@ route-trial2,2026-12-25,01e9415,route,-35.7,-75.3,-6.5,0,0,,,,scratch run with t
 place-d41,2026-12-25,01e9415,place,58.2,0.0,-10.2,,,44080,5983.3,53.8,REPLAY_DEPTH 41 trial; die 102.816 x 205.2 um; ideal clocks
 cts-d41,2026-12-25,01e9415,cts,3.8,0.0,3.2,,,47920,6545.2,,REPLAY_DEPTH 41 trial (44080 placed); shift SS +1063.4 and FF hold +4.9; nearest the planned 48000 after the tree
 ci-clone,2026-12-25,50ad9fe,place,2.8,0.0,,,,46438,,53.2,.ci/run in a fresh clone at 4 threads: 7 passed 0 failed in 14 minutes
+ci-clone-2,2026-12-25,665e0b4,place,6.8,0.0,,,,44381,,,.ci/run in a fresh clone at 8 threads with REPLAY_DEPTH 41 and the kept register copies: 10 passed 0 failed in about 20 minutes

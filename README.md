@@ -37,7 +37,7 @@ estimates.
 | M7 bands | left empty | 9 bands, no shape in them in the GDS | `signoff-first` (`check_m7_bands.py`) | 01e9415 |
 | power, workload | estimate | 68.5 mW, 58.3 mW of it the macros' stated figures | `signoff-first` | 01e9415 |
 | outline | about twice as tall as wide | die 102.8 x 205.2 um at depth 41, not frozen | `place-d41` | 01e9415 |
-| placed setup at SS, ideal clocks | within 5% of the period (-56 ps) | +58.2 ps at depth 41, +5.6 ps at depth 44 | `place-d41`, `place-d44` | 01e9415, df0b3b0 |
+| placed setup at SS, ideal clocks | within 5% of the period (-56 ps) | +6.8 ps at depth 41 (44,381 cells, 8 threads); +58.2 ps in a 4-thread trial; +5.6 ps at depth 44 | `ci-clone-2`, `place-d41`, `place-d44` | 665e0b4, 01e9415, df0b3b0 |
 
 ## Tools
 
