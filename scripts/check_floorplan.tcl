@@ -66,6 +66,17 @@ proc port {name} {
     return $bterm
 }
 
+proc single_stage {inst} {
+    set inputs 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { incr inputs }
+        if {[$iterm isOutputSignal]} { incr outputs }
+    }
+    expr {$inputs == 1 && $outputs == 1}
+}
+
 proc physical_only {master} {
     set class [$master getType]
     expr {[string match CORE_SPACER* $class] || $class eq "CORE_WELLTAP" || [string match ENDCAP* $class]}
@@ -83,26 +94,109 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Stage
+# Before the tree the clock ports drive registers, clock gates and macros directly, after it
+# only tree buffers.
+set clock_ports [setting CLOCK_PORTS "clk axi_clk"]
+set direct_sinks 0
+foreach name $clock_ports {
+    set bterm [port $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        verdict stage 0 "no clock port $name"
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![single_stage [$iterm getInst]]} { incr direct_sinks }
+    }
+}
+set wired_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { incr wired_nets }
+}
+if {$wired_nets} {
+    set stage routed
+} elseif {!$direct_sinks} {
+    set stage "clock tree"
+} else {
+    set stage placed
+}
+puts "stage: $stage ($direct_sinks sinks on the clock ports [join $clock_ports /], $wired_nets nets with signal wires)"
+
 # Utilization
 # Standard cells without fill, decap, tap and end cap cells, plus macros, over the core area.
+proc utilization {block} {
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![physical_only $master]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    list [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area
+}
+
+proc area_text {figures} {
+    lassign $figures percent cell_area macro_area core_area
+    set square [expr {$::dbu * $::dbu}]
+    format "%.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" $percent \
+        [expr {$cell_area / $square}] [expr {$macro_area / $square}] [expr {$core_area / $square}]
+}
+
+proc macro_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { dict set places [$inst getName] "[box [$inst getBBox]] [$inst getOrient]" }
+    }
+    return $places
+}
+
 set util_target [setting UTIL_TARGET_PCT 53.0]
 set util_tolerance [setting UTIL_TOLERANCE_PCT 3.0]
-set cell_area 0.0
-foreach inst $cells {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+set final [utilization $block]
+if {$stage eq "placed"} {
+    verdict utilization [expr {abs([lindex $final 0] - $util_target) <= $util_tolerance}] \
+        "[area_text $final] on the placed database, target $util_target% +- $util_tolerance"
+} else {
+    # Port buffers, the clock tree and hold buffers are added after the floorplan, so the starting
+    # figure is measured on the floorplan database of the same run. It must match the outline and
+    # macros, hold no placed cell and be older than the database judged.
+    set floorplan_odb [setting FLOORPLAN_ODB [file join [file dirname $odb_file] 2_floorplan.odb]]
+    set floorplan_db [odb::dbDatabase_create]
+    set floorplan_block NULL
+    if {[file exists $floorplan_odb] && ![catch {odb::read_db $floorplan_db $floorplan_odb}]} {
+        set floorplan_block [[$floorplan_db getChip] getBlock]
+    }
+    if {$floorplan_block eq "NULL"} {
+        verdict utilization 0 "no readable floorplan database $floorplan_odb for the starting figure of this $stage database"
+    } else {
+        set mismatches {}
+        if {[box [$floorplan_block getCoreArea]] ne [box $core]} { lappend mismatches "core [box [$floorplan_block getCoreArea]]" }
+        set here [macro_places $block]
+        dict for {name place} [macro_places $floorplan_block] {
+            if {![dict exists $here $name] || [dict get $here $name] ne $place} { lappend mismatches "$name at $place" }
+        }
+        if {[dict size $here] != [dict size [macro_places $floorplan_block]]} { lappend mismatches "macro count" }
+        set placed_cells 0
+        foreach inst [$floorplan_block getInsts] {
+            if {![[$inst getMaster] isBlock] && ![physical_only [$inst getMaster]] && [$inst isPlaced]} { incr placed_cells }
+        }
+        if {$placed_cells} { lappend mismatches "$placed_cells standard cells already placed" }
+        if {[file mtime $floorplan_odb] > [file mtime $odb_file]} { lappend mismatches "written after $odb_file" }
+        set start [utilization $floorplan_block]
+        verdict utilization [expr {![llength $mismatches] && abs([lindex $start 0] - $util_target) <= $util_tolerance}] \
+            "[area_text $start] at the floorplan ($floorplan_odb), judged for this $stage database, target\
+            $util_target% +- $util_tolerance; [llength $mismatches] mismatches with this database [first $mismatches]"
+    }
+    odb::dbDatabase_destroy $floorplan_db
+    puts "INFO utilization_final: [area_text $final] on the $stage database, with port, tree and\
+        repair buffers; the specification gives no limit after the floorplan"
 }
-set macro_area 0.0
-foreach inst $macros {
-    set master [$inst getMaster]
-    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
-}
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set util [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {abs($util - $util_target) <= $util_tolerance}] [format \
-    "%.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), target %.1f%% +- %.1f" $util \
-    [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] \
-    $util_target $util_tolerance]
 
 set flow_util [setting CORE_UTILIZATION ""]
 if {$flow_util eq ""} {
@@ -228,35 +322,32 @@ foreach inst $cells {
 verdict legal_placement [expr {![llength $off_row]}] "[llength $off_row] of [llength $cells] cells off the rows or unplaced [first $off_row]"
 
 # Keep-outs
-# No standard cell in a macro's halo. In front of a TLB pin face only cells tied to that macro
-# may stand: those on its nets, and buffers and inverters chained from them (hold buffers).
+# No standard cell in a macro's halo. In front of a TLB pin face only cells of that pipe's TLB may
+# stand: those on the nets of its two macros, and buffers and inverters chained from them (hold
+# buffers). Of the clock pin's net only the driver counts, because the tree above it reaches every flop.
 set halo [expr {[setting MACRO_HALO_UM 2.0] * $dbu}]
 set zone_depth [expr {[setting TLB_PIN_ZONE_UM 8.0] * $dbu}]
+set macro_clock_pin [setting MACRO_CLOCK_PIN clk]
 
-proc single_stage {inst} {
-    set inputs 0
-    set outputs 0
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} { incr inputs }
-        if {[$iterm isOutputSignal]} { incr outputs }
-    }
-    expr {$inputs == 1 && $outputs == 1}
-}
-
-proc tied_cells {macro} {
-    set tied [dict create]
+proc tied_cells {macro tied} {
     set nets {}
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[[$iterm getMTerm] getName] ne $::macro_clock_pin} {
+            lappend nets $net
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} { dict set tied [[$driver getInst] getName] 1 }
+        }
     }
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {$inst eq $macro || [dict exists $tied [$inst getName]]} continue
+            if {[[$inst getMaster] isBlock] || [dict exists $tied [$inst getName]]} continue
             dict set tied [$inst getName] 1
             if {![single_stage $inst]} continue
             foreach other [$inst getITerms] {
@@ -268,17 +359,29 @@ proc tied_cells {macro} {
     return $tied
 }
 
+set pipe_tied [dict create]
+foreach inst $tlbs {
+    if {![regexp {pipe[^0-9]*([0-9])} [$inst getName] -> pipe]} { set pipe "?" }
+    set tied [expr {[dict exists $pipe_tied $pipe] ? [dict get $pipe_tied $pipe] : [dict create]}]
+    dict set pipe_tied $pipe [tied_cells $inst $tied]
+}
+
 set in_halo {}
 set in_zone {}
+set zone_masters [dict create]
 set zone_area 0.0
 set zone_cell_area 0.0
 foreach macro $macros {
     lassign [box [$macro getBBox]] x0 y0 x1 y1
     set ring [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
-    set is_tlb [expr {[[$macro getMaster] getName] eq "fakeram7_64x28"}]
+    set is_tlb [expr {$macro in $tlbs}]
     set zone [list [expr {$x0 - $zone_depth}] $y0 $x0 $y1]
-    set tied [expr {$is_tlb ? [tied_cells $macro] : {}}]
-    if {$is_tlb} { set zone_area [expr {$zone_area + double($zone_depth) * ($y1 - $y0)}] }
+    set tied {}
+    if {$is_tlb} {
+        if {![regexp {pipe[^0-9]*([0-9])} [$macro getName] -> pipe]} { set pipe "?" }
+        set tied [dict get $pipe_tied $pipe]
+        set zone_area [expr {$zone_area + double($zone_depth) * ($y1 - $y0)}]
+    }
     foreach inst $cells {
         set here [box [$inst getBBox]]
         if {[overlap $here $ring]} {
@@ -286,13 +389,19 @@ foreach macro $macros {
         } elseif {$is_tlb && [overlap $here $zone]} {
             lassign $here cx0 cy0 cx1 cy1
             set zone_cell_area [expr {$zone_cell_area + double(min($cx1, $x0) - max($cx0, $x0 - $zone_depth)) * (min($cy1, $y1) - max($cy0, $y0))}]
-            if {![dict exists $tied [$inst getName]]} { lappend in_zone "[$inst getName] before [$macro getName]" }
+            if {![dict exists $tied [$inst getName]]} {
+                lappend in_zone "[$inst getName] before [$macro getName]"
+                dict incr zone_masters [[$inst getMaster] getName]
+            }
         }
     }
 }
+set by_master {}
+foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $zone_masters] { lappend by_master "$count $name" }
 verdict macro_halos [expr {![llength $in_halo]}] "[llength $in_halo] cells within [um $halo] um of a macro [first $in_halo]"
-verdict tlb_pin_zones [expr {![llength $in_zone]}] [format "%d unrelated cells within %s um of a TLB pin face, cell density there %.1f%% %s" \
-    [llength $in_zone] [um $zone_depth] [expr {$zone_area > 0 ? 100.0 * $zone_cell_area / $zone_area : 0.0}] [first $in_zone]]
+verdict tlb_pin_zones [expr {![llength $in_zone]}] [format "%d cells of other logic within %s um of a TLB pin face%s, cell density there %.1f%% %s" \
+    [llength $in_zone] [um $zone_depth] [expr {[llength $by_master] ? " ([join $by_master ", "])" : ""}] \
+    [expr {$zone_area > 0 ? 100.0 * $zone_cell_area / $zone_area : 0.0}] [first $in_zone]]
 
 # Pin sides
 proc expected_side {name} {
@@ -378,17 +487,23 @@ dict for {name count} $pin_layers {
 verdict pin_layers [expr {![llength $bad_layers]}] "pins on [dict keys $pin_layers], [llength $bad_layers] layers outside [$lowest getName]..[$highest getName] [first $bad_layers]"
 
 # Signal wires, decoded segment by segment. A via may land on M1, since cell pins sit there.
+# The Tcl binding of dbWireDecoder getRect wants pointers for its four offsets, so a patch is read
+# from the wire's own opcodes instead: the RECT opcode (14) and three operands (11) from
+# dbWireOpcode.h. One decoder serves every net, because deleting decoders from Tcl crashes this build.
 set m7 [$tech findLayer M7]
 set m7_level [$m7 getRoutingLevel]
+set rect_opcodes {14 11 11 11}
 set m7_shapes {}
 set off_layer [dict create]
+set shapes [dict create segments 0 vias 0 patches 0]
+set undecoded {}
 set routed 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr routed
-    set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set last ""
     set layer ""
@@ -401,6 +516,7 @@ foreach net [$block getNets] {
         } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
             set point [lrange [$decoder getPoint] 0 1]
             if {$last ne "" && $point ne $last} {
+                dict incr shapes segments
                 if {![allowed $layer]} { dict incr off_layer [$layer getName] }
                 if {[$layer getRoutingLevel] == $m7_level} {
                     set half [expr {[$layer getWidth] / 2}]
@@ -413,32 +529,51 @@ foreach net [$block getNets] {
             }
             set last $point
         } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+            dict incr shapes vias
             set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
             set via_top [$via getTopLayer]
             set via_bottom [$via getBottomLayer]
             if {![allowed $via_top] || ([$via_bottom getRoutingLevel] < $bottom && [$via_bottom getName] ne "M1")} {
                 dict incr off_layer "[$via getName]"
             }
-            if {$last ne "" && ([$via_top getRoutingLevel] == $m7_level || [$via_bottom getRoutingLevel] == $m7_level)} {
+            if {$last ne ""} {
                 lassign $last x y
-                set half [expr {[$m7 getWidth]}]
-                lappend m7_shapes [list "[$net getName] via" [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]]
+                foreach via_box [$via getBoxes] {
+                    if {[$via_box getTechLayer] ne $m7} continue
+                    lappend m7_shapes [list "[$net getName] via" [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                        [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]]
+                }
             }
             set layer [$decoder getLayer]
         } elseif {$op == $odb::dbWireDecoder_RECT} {
-            lassign [$decoder getRect] rx0 ry0 rx1 ry1
+            set index [$decoder getJunctionId]
+            set codes {}
+            set offsets {}
+            for {set k 0} {$k < 4 && $index + $k < [$wire length]} {incr k} {
+                lappend codes [expr {[$wire getOpcode [expr {$index + $k}]] & 0x1f}]
+                lappend offsets [$wire getData [expr {$index + $k}]]
+            }
+            if {$codes ne $rect_opcodes || $last eq ""} {
+                lappend undecoded "[$net getName] at opcode $index"
+                continue
+            }
+            dict incr shapes patches
+            if {![allowed $layer]} { dict incr off_layer "[$layer getName] patch" }
             if {[$layer getRoutingLevel] == $m7_level} {
                 lassign $last x y
+                lassign $offsets rx0 ry0 rx1 ry1
                 lappend m7_shapes [list "[$net getName] patch" [list [expr {$x + $rx0}] [expr {$y + $ry0}] [expr {$x + $rx1}] [expr {$y + $ry1}]]]
             }
         }
     }
-    odb::delete_dbWireDecoder $decoder
 }
 set off [list]
 dict for {name count} $off_layer { lappend off "$name ($count)" }
 if {$routed} {
-    verdict signal_layers [expr {![llength $off]}] "$routed routed nets, shapes outside [$lowest getName]..[$highest getName]: [expr {[llength $off] ? [first $off] : "none"}]"
+    verdict signal_layers [expr {![llength $off] && ![llength $undecoded]}] [format \
+        "%d routed nets, %d segments, %d vias, %d patches, shapes outside %s..%s: %s; %d patches not decoded %s" \
+        $routed [dict get $shapes segments] [dict get $shapes vias] [dict get $shapes patches] \
+        [$lowest getName] [$highest getName] [expr {[llength $off] ? [first $off] : "none"}] [llength $undecoded] [first $undecoded]]
 } else {
     puts "INFO signal_layers: no signal wires yet, so the flow's setting and the pins stand for the routing layers"
 }
