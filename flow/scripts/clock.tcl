@@ -281,3 +281,62 @@ proc leaf_room {leaves slices extra_flops extra_cap_ff slew_limit} {
   }
   return [list $findings $failures]
 }
+
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![is_register_clock $iterm]} { continue }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# A leaf whose sinks see more than the limit is cloned, and the sinks on the
+# far half of its longer side move to the clone. The clone takes the same
+# inputs, so a clock gate's copy keeps its enable and both halves arrive
+# together.
+set clock_split_count 0
+proc split_slow_leaves {limit_ps} {
+  set block [ord::get_db_block]
+  set split {}
+  foreach leaf [leaf_buffers] {
+    set net [[output_iterm $leaf] getNet]
+    set slew [worst_sink_slew $net]
+    if {$slew <= $limit_ps} { continue }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[is_register_clock $iterm]} { lappend sinks [concat [list $iterm] [iterm_location $iterm]] }
+    }
+    if {[llength $sinks] < 2} { continue }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set name "clock_split_[incr ::clock_split_count]"
+    set clone [odb::dbInst_create $block [$leaf getMaster] $name]
+    set clone_net [odb::dbNet_create $block "${name}_net"]
+    $clone_net setSigType CLOCK
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$clone findITerm [[[output_iterm $leaf] getMTerm] getName]] connect $clone_net
+    foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $leaf $clone] {
+      set sum_x 0; set sum_y 0
+      foreach sink $group { incr sum_x [lindex $sink 1]; incr sum_y [lindex $sink 2] }
+      $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+    }
+    foreach sink [lrange $sinks $half end] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lappend split [format "%s %.1f ps, %d sinks" [$leaf getName] $slew [llength $sinks]]
+  }
+  return $split
+}

@@ -6,6 +6,7 @@ source $::env(FLOW_SCRIPTS)/checks.tcl
 source $::env(FLOW_SCRIPTS)/report.tcl
 source $::env(FLOW_SCRIPTS)/clock.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/strips.tcl
 
 read_db $results/3_place.odb
 read_constraints
@@ -52,6 +53,17 @@ detailed_placement
 foreach line [pull_leaves_to_sinks $::env(FLOW_LEAF_REACH_UM)] { puts "cts: leaf buffer moved again: $line" }
 repair_clock_nets
 estimate_parasitics -placement
+
+# A spread register can leave a leaf whose clock pins read 60 ps at TT once
+# routed, where placement parasitics gave about the same figure at SS. Such
+# leaves are halved until none is over the split target at SS.
+for {set round 0} {$round < 3} {incr round} {
+  set split [split_slow_leaves $::env(FLOW_CLOCK_SPLIT_PS)]
+  if {$split eq {}} { break }
+  foreach line $split { puts "cts: leaf split: $line" }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # SRAM clock pins on leaves of the register tree
 foreach entry [hang_macro_clocks $detached $clock_buffer] {
@@ -117,6 +129,7 @@ global_connect
 detailed_placement
 optimize_mirroring
 set_dont_use $::env(FLOW_HOLD_CELLS)
+puts "strips: [clear_tlb_strips] cells of other logic moved out of the TLB strips"
 
 estimate_parasitics -placement
 report_stage 4_cts
@@ -128,8 +141,7 @@ write_summary $reports/4_cts.corners.txt [concat $tree_lines $before [corner_lin
 # Pipe slices for the leaf room check: a quarter of the height each, pipe 0
 # at the north, from the west core edge to the end of the slice budget. The
 # ECO's second mask register will share the clock gate of the mask copy,
-# so the leaves of that copy are the ones that must keep room. Synthesis
-# merges the four pipes' equal copies into one.
+# so the leaves of that copy are the ones that must keep room.
 lassign [box_um [$block getCoreArea]] core_llx core_lly core_urx core_ury
 set slice_east [expr {$core_llx + 28.0 * ($core_urx - $core_llx) / 102.0}]
 set slice_height [expr {($core_ury - $core_lly) / 4.0}]
@@ -152,6 +164,15 @@ proc check_tree {} {
         lappend failures "[$inst getName] is clocked from [$net getName], not its own leaf"
       }
     }
+  }
+  return $failures
+}
+
+proc check_leaf_slew {limit} {
+  set failures {}
+  foreach leaf [leaf_buffers] {
+    set slew [worst_sink_slew [[output_iterm $leaf] getNet]]
+    if {$slew > $limit} { lappend failures [format "%s drives clock pins at %.1f ps, limit %.1f" [$leaf getName] $slew $limit] }
   }
   return $failures
 }
@@ -180,6 +201,8 @@ set failed [record_checks $reports/4_cts.checks.txt {
   taps {check_cell_taps 30.0}
   tree {check_tree}
   leaf_reach {check_leaf_reach}
+  leaf_slew {check_leaf_slew $::env(FLOW_CLOCK_SPLIT_PS)}
+  strips {check_strips}
   leaf_room {check_leaf_room $slices}
   constraints {check_constraints}
 }]

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
+source $::env(FLOW_SCRIPTS)/strips.tcl
 
 read_db $results/2_floorplan.odb
 read_constraints
@@ -119,6 +120,16 @@ $clock_pin connect $clock_net
 # only the reset inputs may rest on set_max_delay alone
 set_false_path -from [get_ports fill_rsp_valid]
 expect_failure "unconstrained fill input" {check_constraints {*/SI}} {*unconstrained endpoints*}
+
+# a flop of other logic in front of a TLB pin face
+expect_clean strips {check_strips}
+set strip [lindex [lindex [tlb_strips] 0] 1]
+set stray [$block findInst {wb_valid$_SDFFE_PN0P_}]
+if {$stray eq "NULL"} { error "selftest: no wb_valid flop to move" }
+$stray setLocation [ord::microns_to_dbu [lindex $strip 0]] [ord::microns_to_dbu [lindex $strip 1]]
+$stray setPlacementStatus PLACED
+expect_failure "flop in a TLB strip" {check_strips} "*wb_valid*"
+$stray setPlacementStatus NONE
 
 # an SDC object that matches nothing, for check_log.py on this log
 set_input_delay 0 -clock clk [get_ports no_such_port]

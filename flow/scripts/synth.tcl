@@ -26,6 +26,12 @@ read_slang {*}$slang_args {*}$::env(FLOW_RTL_FILES)
 setattr -unset init
 
 hierarchy -check -top $top
+
+# The keep attribute of the pipes' register copies lands on their wires,
+# and opt_merge would still fold the four equal copies into one flop. It is
+# set on the flops themselves.
+setattr -set keep 1 w:* a:keep %i %ci1 {t:$dff*} %i
+
 synth -flatten -top $top -noabc
 opt -purge
 
