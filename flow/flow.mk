@@ -175,14 +175,20 @@ HOLD_CELLS           ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 HOLD_MARGIN_PS       ?= 5
 ECO_FLOP_CAP_FF      ?= 1.5
 CLOCK_SLEW_PS        ?= 60
+CLOCK_SPLIT_PS       ?= 45
 LEAF_REACH_UM        ?= 5
-ECO_REGISTER         ?= u_pipe*.mask_copy*
+ECO_REGISTER         ?= u_pipePIPE.mask_copy*
 
 # routing
 MIN_CLOCK_LAYER       ?= M4
 GRT_ADJUSTMENT        ?= 0.25
 GRT_LAYER_ADJUSTMENTS ?=
 DRT_END_ITERATION     ?= 64
+
+# timing ECO on the routed database
+ECO_SETUP_MARGIN_PS ?= 10
+ECO_HOLD_MARGIN_PS  ?= 6
+ECO_DRT_END_ITERATION ?= 20
 
 # fill and stream
 FILL_CELLS     ?= $(foreach vt,$(PLACE_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -204,37 +210,51 @@ export FLOW_HOLD_CELLS=$(HOLD_CELLS)
 export FLOW_HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
 export FLOW_ECO_FLOP_CAP_FF=$(ECO_FLOP_CAP_FF)
 export FLOW_CLOCK_SLEW_PS=$(CLOCK_SLEW_PS)
+export FLOW_CLOCK_SPLIT_PS=$(CLOCK_SPLIT_PS)
 export FLOW_LEAF_REACH_UM=$(LEAF_REACH_UM)
 export FLOW_ECO_REGISTER=$(ECO_REGISTER)
 export FLOW_MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
 export FLOW_GRT_ADJUSTMENT=$(GRT_ADJUSTMENT)
 export FLOW_GRT_LAYER_ADJUSTMENTS=$(GRT_LAYER_ADJUSTMENTS)
 export FLOW_DRT_END_ITERATION=$(DRT_END_ITERATION)
+export FLOW_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
+export FLOW_ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
+export FLOW_ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION)
 export FLOW_FILL_CELLS=$(FILL_CELLS)
 
-.PHONY: cts route finish gds signoff
+.PHONY: cts route eco finish gds signoff
 
 cts:    $(BLOCK_BUILD)/4_cts.odb
 route:  $(BLOCK_BUILD)/5_route.odb
+eco:    $(BLOCK_BUILD)/5_eco.odb
 finish: $(BLOCK_BUILD)/6_final.odb
 gds:    $(BLOCK_BUILD)/final.gds
 
 $(SIGS)/cts.sig: $(BLOCK_BUILD)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SDC_SHIFT) flow/scripts/cts.tcl flow/scripts/clock.tcl flow/scripts/corners.tcl \
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SDC_SHIFT) flow/scripts/cts.tcl flow/scripts/clock.tcl flow/scripts/strips.tcl flow/scripts/corners.tcl \
 	  flow/scripts/modes.tcl flow/scripts/report.tcl flow/scripts/checks.tcl $(COMMON_SCRIPTS) \
 	  -- CLOCK_BUFFER=$(CLOCK_BUFFER) PORT_BUFFER=$(PORT_BUFFER) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
 	  CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) HOLD_CELLS="$(HOLD_CELLS)" HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-	  ECO_FLOP_CAP_FF=$(ECO_FLOP_CAP_FF) CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) LEAF_REACH_UM=$(LEAF_REACH_UM) ECO_REGISTER="$(ECO_REGISTER)" PLACE_VT="$(PLACE_VT)"
+	  ECO_FLOP_CAP_FF=$(ECO_FLOP_CAP_FF) CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) CLOCK_SPLIT_PS=$(CLOCK_SPLIT_PS) LEAF_REACH_UM=$(LEAF_REACH_UM) ECO_REGISTER="$(ECO_REGISTER)" PLACE_VT="$(PLACE_VT)"
 
 $(SIGS)/route.sig: $(BLOCK_BUILD)/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SDC_SHIFT) flow/scripts/route.tcl flow/scripts/corners.tcl flow/scripts/modes.tcl \
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SDC_SHIFT) flow/scripts/route.tcl flow/scripts/strips.tcl flow/scripts/corners.tcl flow/scripts/modes.tcl \
 	  flow/scripts/report.tcl flow/scripts/checks.tcl $(COMMON_SCRIPTS) \
 	  -- MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) \
 	  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS)" \
 	  DRT_END_ITERATION=$(DRT_END_ITERATION) HOLD_CELLS="$(HOLD_CELLS)" HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
 	  PLACE_VT="$(PLACE_VT)"
 
-$(SIGS)/finish.sig: $(BLOCK_BUILD)/5_route.odb FORCE
+$(SIGS)/eco.sig: $(BLOCK_BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(BLOCK_BUILD)/5_route.spef $(SDC_FUNC) $(SDC_SHIFT) flow/scripts/eco.tcl flow/scripts/strips.tcl flow/scripts/corners.tcl \
+	  flow/scripts/modes.tcl flow/scripts/report.tcl flow/scripts/checks.tcl $(COMMON_SCRIPTS) \
+	  -- MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) \
+	  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS)" \
+	  DRT_END_ITERATION=$(DRT_END_ITERATION) HOLD_CELLS="$(HOLD_CELLS)" ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	  ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) PLACE_VT="$(PLACE_VT)"
+
+$(SIGS)/finish.sig: $(BLOCK_BUILD)/5_eco.odb FORCE
 	@$(STAMP) $@ $< flow/scripts/finish.tcl flow/scripts/checks.tcl $(COMMON_SCRIPTS) \
 	  -- FILL_CELLS="$(FILL_CELLS)" PLACE_VT="$(PLACE_VT)"
 
@@ -260,6 +280,12 @@ $(BLOCK_BUILD)/5_route.odb: $(SIGS)/route.sig
 	@$(CHECKLOG) $(FLOW_LOGS)/5_route.log || { mv $@ $(@:.odb=.failed.odb); exit 1; }
 	@cat $(FLOW_REPORTS)/5_route.corners.txt
 	$(call mode_report,5_route,$(BLOCK_BUILD)/5_route.spef)
+
+$(BLOCK_BUILD)/5_eco.odb: $(SIGS)/eco.sig
+	$(call run_stage,5_eco,$(RUN_OR) flow/scripts/eco.tcl)
+	@$(CHECKLOG) $(FLOW_LOGS)/5_eco.log || { mv $@ $(@:.odb=.failed.odb); exit 1; }
+	@cat $(FLOW_REPORTS)/5_eco.corners.txt
+	$(call mode_report,5_eco,$(BLOCK_BUILD)/5_eco.spef)
 
 $(BLOCK_BUILD)/6_final.odb: $(SIGS)/finish.sig
 	$(call run_stage,6_final,$(RUN_OR) flow/scripts/finish.tcl)

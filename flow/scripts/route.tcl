@@ -4,6 +4,7 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
 source $::env(FLOW_SCRIPTS)/report.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/strips.tcl
 
 read_db $results/4_cts.odb
 set_parasitics
@@ -45,12 +46,14 @@ estimate_parasitics -global_routing
 set grt_lines [corner_lines 5_1_grt func]
 report_worst_paths $reports/5_1_grt.worst_paths.txt
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization 75
 unset_dont_use $::env(FLOW_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_utilization 75 -max_buffer_percent 25
 set_dont_use $::env(FLOW_HOLD_CELLS)
 global_connect
 detailed_placement
+puts "strips: [clear_tlb_strips] cells of other logic moved out of the TLB strips"
 if {[catch {
   global_route -end_incremental -congestion_report_file $reports/5_1_grt.repair_congestion.rpt
 } message]} {
@@ -114,6 +117,7 @@ set orients [list {u_tlb\d} R0 {u_tag\M} MY {u_data\d} R0]
 set failed [record_checks $reports/5_route.checks.txt {
   router {check_router $violations $markers}
   bands {check_band_obstructions $band_obstructions}
+  strips {check_strips}
   legal {check_legal $reports/5_route.check_placement.txt}
   macros {check_macros $orients}
   supplies {check_supplies 0}

@@ -1,0 +1,174 @@
+# Timing ECO on the routed database against its own extraction
+
+source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/checks.tcl
+source $::env(FLOW_SCRIPTS)/report.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/strips.tcl
+
+read_db $results/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_parasitics
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $::env(FLOW_MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $layers $::env(FLOW_GRT_ADJUSTMENT)
+foreach {layer adjustment} $::env(FLOW_GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Each net is known by its pins, their cells and places, so that the nets
+# whose wires the edits make stale can be found afterwards.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} { continue }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Repairs are timed on the router's extraction. New and changed nets fall
+# back to global-route estimates.
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {ss ff} { read_spef -corner $corner $results/5_route.spef }
+set before [corner_lines 5_eco_before func]
+report_worst_paths $reports/5_eco.before_paths.txt
+set signatures [net_signatures]
+set cells_before [llength [$block getInsts]]
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_utilization 80
+unset_dont_use $::env(FLOW_HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 5
+set_dont_use $::env(FLOW_HOLD_CELLS)
+global_connect
+
+# Only new and resized cells move, so that few routed nets go stale.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} { continue }
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} { continue }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+puts "strips: [clear_tlb_strips] cells of other logic moved out of the TLB strips"
+
+# stale wires
+set changed 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} { continue }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+dict for {name pins} $signatures {
+  if {[$block findNet $name] eq "NULL"} { incr changed }
+}
+set cells_after [llength [$block getInsts]]
+puts "eco: [expr {$cells_after - $cells_before}] cells added, $changed nets rerouted"
+
+if {[catch {
+  global_route -end_incremental -congestion_report_file $reports/5_eco.congestion.rpt
+} message]} {
+  save_stage 5_eco.failed
+  error "eco global route: $message"
+}
+
+# The router can stop on a pin next to an edit that has lost its access
+# point (DRT-1231) on a net that was not touched, and it can leave shorts
+# against old wires that it keeps in place. Those nets lose their wires too
+# and the router runs again.
+proc violating_nets {report} {
+  set nets {}
+  if {![file exists $report]} { return $nets }
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] { lappend nets $name }
+  }
+  close $handle
+  return [lsort -unique $nets]
+}
+
+proc unroute {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+set start [clock seconds]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set route_failed [catch {
+    detailed_route -output_drc $reports/5_eco.drc.rpt -output_maze $results/5_eco.maze.log \
+      -droute_end_iter $::env(FLOW_ECO_DRT_END_ITERATION) -drc_report_iter_step 5 -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {$route_failed} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$pins eq {} || $attempt >= 4} {
+      save_stage 5_eco.failed
+      error "eco detailed route, attempt $attempt: $message"
+    }
+    foreach {line pin} $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+      if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+      set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+      unroute $net
+      puts "eco: attempt $attempt, $pin had no access point, wire of [$net getName] removed"
+    }
+    continue
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations == 0 || $attempt >= 4} { break }
+  set names [violating_nets $reports/5_eco.drc.rpt]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { unroute $net }
+  }
+  puts "eco: attempt $attempt left $violations violations, wires of [llength $names] nets removed"
+}
+puts "detailed_route: [expr {[clock seconds] - $start}] s"
+
+proc check_router {violations} {
+  if {$violations > 0} { return [list "$violations router violations"] }
+  return {}
+}
+
+set orients [list {u_tlb\d} R0 {u_tag\M} MY {u_data\d} R0]
+set failed [record_checks $reports/5_eco.checks.txt {
+  router {check_router $violations}
+  legal {check_legal $reports/5_eco.check_placement.txt}
+  strips {check_strips}
+  macros {check_macros $orients}
+  supplies {check_supplies 0}
+  constraints {check_constraints}
+}]
+save_stage [expr {$failed ? "5_eco.failed" : "5_eco"}]
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/5_eco.spef
+foreach corner {ss ff} { read_spef -corner $corner $results/5_eco.spef }
+report_stage 5_eco
+report_worst_paths $reports/5_eco.worst_paths.txt
+write_summary $reports/5_eco.corners.txt [concat $before [corner_lines 5_eco func] \
+  [list "5_eco cells_added [expr {$cells_after - $cells_before}]" "5_eco nets_rerouted $changed" "5_eco drc $violations"]]
+
+if {$failed} { error "eco: $failed check group(s) failed, see $reports/5_eco.checks.txt" }

@@ -27,7 +27,7 @@ it reruns nothing.
 | Variable | Default | Meaning |
 |---|---|---|
 | `RTL_FILES` | `design.json` "files", else `rtl/*.sv` | RTL sources |
-| `REPLAY_DEPTH` | empty, the RTL default (44) | replay queue depth for sizing trials, 24 to 48 |
+| `REPLAY_DEPTH` | empty, the RTL default (41) | replay queue depth for sizing trials, 24 to 48 |
 | `SDC_FUNC` | `constraints/rbu.func.sdc` | functional constraints |
 | `SYNTH_VT` | `L` | flavours for mapping; the first gives flops and clock buffers |
 | `PLACE_VT` | `L SL` | flavours loaded for repair |
@@ -149,6 +149,7 @@ read for both corners.
 |---|---|---|
 | `make cts` | `scan_en` buffered, one tie cell per load, trees for `clk` and `axi_clk`, SRAM clocks on register leaves, `axi_clk` balanced to `clk`, setup and hold repair | `4_cts.odb` |
 | `make route` | global route (fails on any overflow), one repair round, detailed route, extraction | `5_1_grt.odb`, `5_route.odb` |
+| `make eco` | setup and hold repair against the routed extraction, incremental global and detailed route, extraction | `5_eco.odb`, `5_eco.spef` |
 | `make finish` | fill, `global_connect`, final database and DEF | `6_final.odb`, `final.def` |
 | `make gds` | GDS streamed with the platform's layer map, fakerams as black boxes | `final.gds` |
 | `make signoff` | all of the above, `signoff run` in both modes at SS, TT and FF, and our own checks | |
@@ -156,7 +157,16 @@ read for both corners.
 The SRAM clock pins are taken off before `clock_tree_synthesis`, which would otherwise give them a tree of their own
 that arrives well before the flops, and each is then driven by a buffer of its own from the nearest ungated leaf.
 `axi_clk` has only 60 sinks, so BUFx12 stages are added at its root until its mean arrival at SS is within half a
-buffer of `clk`'s. Leaves take at most 16 sinks within 20 um, and the stage fails if the leaves of a slice's register
+buffer of `clk`'s. Leaves take at most 16 sinks within 20 um. A leaf whose clock pins read over 45 ps at SS with
+placement parasitics is split in two, the copy taking the same inputs and the far half of the sinks, because such a
+leaf read over 60 ps at TT once routed. The stage fails if a leaf is still over 45 ps, and the stage fails if the leaves of a slice's register
 copies would exceed 60 ps of slew at SS with the four flops that the second-mask change adds. After the tree the
-constraints are read again, so the port budgets count from the tree's mean arrival. The runs are recorded in
-`runs/clock-tree.rst`, `runs/route.rst` and `runs/signoff-first.rst`.
+constraints are read again, so the port budgets count from the tree's mean arrival. 
+
+The `eco` stage reads the routed database and the router's own extraction, which gave the same worst setup and hold
+endpoints as sign-off to the picosecond. It repairs setup with a 10 ps margin at SS and hold with 6 ps at FF, and only
+new and resized cells are legalised, the rest being locked for the step. Nets whose pins, cells or places changed
+lose their wires and are routed again incrementally. When the router stops on a pin that has lost its access point
+beside an edit (DRT-1231), that pin's net is also unrouted and the router runs again, at most four times.
+
+The runs are recorded in `runs/clock-tree.rst`, `runs/route.rst`, `runs/signoff-first.rst` and `runs/signoff.rst`.
