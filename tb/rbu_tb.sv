@@ -1644,6 +1644,104 @@ module rbu_tb;
     return object;
   endfunction
 
+  // An object on a resident relocating page, in the given forwarding set
+  function automatic logic [38:0] fresh_object_in(int set);
+    logic [38:0] object;
+    do
+      object = {reloc_pages[$urandom % 8], 10'($urandom), 8'(set)};
+    while (seen_objects.exists(longint'(object)) || memory.forwards.exists(longint'(object)));
+    return object;
+  endfunction
+
+  // A miss takes the lowest free miss register, so each load goes alone and its request
+  // leaves before the next load comes.
+  task automatic allocate_miss(logic [38:0] object, int expect_final);
+    longint start = cycle;
+    present(1, bad_ref(object), V_REPLAY, expect_final);
+    step();
+    while (requests_for_object(object) == 0 && cycle < start + 100)
+      step();
+    if (requests_for_object(object) != 1)
+      fail($sformatf("bench: object %h sent %0d requests, expected one", object, requests_for_object(object)));
+  endtask
+
+  task automatic release_responses(int count);
+    longint start = cycle;
+    longint target = fill_responses + count;
+    fill_allow += count;
+    while (fill_responses < target && cycle < start + 100)
+      step();
+    step(8);
+  endtask
+
+  // The holder's miss register takes a relocated response while the waiter's, which is
+  // younger, still waits for an unrelocated one, and three more loads of the waiter's
+  // object meet it then. Hitting lookups on lane 3 in every cycle keep the install
+  // waiting, so the holder keeps its response as long as the waiter's register is in use.
+  // The joiners and the waiter's response are placed with the present issue timing in view.
+  task automatic pair_round(int holder, int waiter, logic [38:0] hits[4]);
+    logic [38:0] held = fresh_object_in(16 + $urandom % 200);
+    logic [38:0] joined = fresh_object_in(16 + $urandom % 200);
+    logic [38:0] fillers[$];
+    int          ahead = -1;
+    int          pages = kind1_total;
+    int          holder_step;
+    memory.set_forward(held, relocated_to(39'({$urandom, $urandom})));
+    memory.set_forward(joined, unrelocated());
+    fill_hold = 1;
+    fill_allow = 0;
+
+    // fillers below the holder, the holder, then the waiter in the lowest free register
+    for (int r = 0; r < holder; r++) begin
+      fillers.push_back(fresh_object_in(16 + $urandom % 200));
+      memory.set_forward(fillers[$], unrelocated());
+      allocate_miss(fillers[$], F_TRAP);
+    end
+    allocate_miss(held, F_WRITEBACK);
+    if (waiter < holder)
+      release_responses(waiter + 1);
+    for (int r = waiter < holder ? 0 : holder + 1; r < waiter; r++) begin
+      fillers.push_back(fresh_object_in(16 + $urandom % 200));
+      memory.set_forward(fillers[$], unrelocated());
+      allocate_miss(fillers[$], F_TRAP);
+    end
+    allocate_miss(joined, F_TRAP);
+    foreach (fill_queue[k])
+      if (fill_queue[k].addr[41:3] == held)
+        ahead = k;
+    if (ahead < 0 || fill_queue[fill_queue.size() - 1].addr[41:3] != joined)
+      fail($sformatf("bench: pair %0d/%0d lost its held requests", holder, waiter));
+
+    // every response but the waiter's from step 10, the holder's in holder_step
+    holder_step = 10 + ahead;
+    for (int t = 0; t < holder_step + 44; t++) begin
+      present(3, bad_ref(hits[t % 4]), V_REPLAY, F_WRITEBACK);
+      if (t == 10)
+        fill_allow = fill_queue.size() - 1;
+      if (t == holder_step - 6 || t == holder_step - 4 || t == holder_step - 2)
+        present(0, bad_ref(joined), V_REPLAY, F_TRAP);
+      if (t == holder_step + 14)
+        fill_allow++;
+      step();
+    end
+    fill_hold = 0;
+    drain(400);
+
+    if (requests_for_object(joined) != 1)
+      fail($sformatf("pair %0d/%0d: object %h requested %0d times, though each of its loads met the first request outstanding",
+                     holder, waiter, joined, requests_for_object(joined)));
+    if (kind1_total != pages || requests_for_object(held) != 1)
+      fail($sformatf("bench: pair %0d/%0d did not build its case (%0d page-state requests, %0d for the holder's object)",
+                     holder, waiter, kind1_total - pages, requests_for_object(held)));
+    foreach (fillers[k])
+      if (requests_for_object(fillers[k]) != 1)
+        fail($sformatf("bench: pair %0d/%0d filler %h requested %0d times", holder, waiter, fillers[k],
+                       requests_for_object(fillers[k])));
+    foreach (hits[k])
+      if (requests_for_object(hits[k]) != 1)
+        fail($sformatf("bench: pair %0d/%0d: hitting object %h missed", holder, waiter, hits[k]));
+  endtask
+
   // Workload: a warm forwarding cache, a window of hitting lookups, then a steady window
   // of all four pipes flagged every cycle. Its activity is the power workload.
   task automatic test_workload();
@@ -1829,8 +1927,9 @@ module rbu_tb;
     traffic_on = 0;
   endtask
 
-  // Miss-register merging, collisions of responses with compares (R1), displaced
-  // reads (R12) and free pages learned from a fill
+  // Miss-register merging, collisions of responses with compares (R1), a waiting
+  // register joined while an older one holds its response, displaced reads (R12) and
+  // free pages learned from a fill
   task automatic test_fills();
     logic [20:0] number;
     logic [38:0] object;
@@ -1921,6 +2020,22 @@ module rbu_tb;
           fail($sformatf("R1: object %h requested %0d times, latency %0d offset %0d", object,
                          requests_for_object(object), latency, offset));
       end
+
+    // every pair of miss registers, the younger one joined while the older holds a response
+    begin
+      logic [38:0] hits[4];
+      for (int k = 0; k < 4; k++) begin
+        hits[k] = fresh_object_in(240 + k);
+        memory.set_forward(hits[k], relocated_to(39'({$urandom, $urandom})));
+        present(k, bad_ref(hits[k]), V_REPLAY, F_WRITEBACK);
+      end
+      step();
+      drain(400);
+      for (int holder = 0; holder < 4; holder++)
+        for (int waiter = 0; waiter < 4; waiter++)
+          if (holder != waiter)
+            pair_round(holder, waiter, hits);
+    end
 
     // Victim bit per set: a third page replaces the older of the two, whatever is
     // installed in other sets meanwhile. The second pass puts one more install before
