@@ -44,7 +44,7 @@ Main sizes
 Item                                 Value                Derivation
 ===================================  ===================  ==============================================
 load pipes                           4                    one reference per pipe per cycle
-replay queue                         32 entries           parameter ``REPLAY_DEPTH``, 24 to 48 allowed
+replay queue                         41 entries           parameter ``REPLAY_DEPTH``, 24 to 48 allowed
 barrier TLB                          2 x 64 sets          per pipe, two ``fakeram7_64x28``, four copies
 forwarding cache                     1,024 entries        256 sets x 4 ways, three ``fakeram_256x128``
 miss registers                       4                    each owns one fill response buffer
@@ -55,7 +55,8 @@ core at 53% utilization              about 102 x 205 um   (6,000 + 4,916) / 0.53
 ===================================  ===================  ==============================================
 
 The cell count is an estimate. It is driven mostly by the queue depth, so the depth is set within its allowed range
-to come nearest the planned size, and the throughput holds at any depth.
+to come nearest the planned size, and the throughput holds at any depth. At 41 entries the routed block holds about
+48,000 cells with its tree and repair buffers (``runs/runs.csv``).
 
 Pipeline
 --------
@@ -240,9 +241,20 @@ test enable is tied to ``scan_en`` after synthesis.
 Floorplan
 ---------
 
-The block is one flat level, about twice as tall as wide. The outline is computed from the measured synthesis area
-at 53% starting utilization until RTL freeze, and is fixed then. The x budget below is for a 102 um core and scales
-with the frozen width.
+The block is one flat level, about twice as tall as wide. The outline was computed from the measured synthesis area
+at 53% starting utilization until RTL freeze, and is now fixed. The frozen RTL (``REPLAY_DEPTH`` 41) synthesizes to
+5,849.5 um2 of cells after the scan swap, which with 4,915.7 um2 of macros gives the outline below. The x budget is
+given for a 102 um core and scales with the core width.
+
+=========  ===================  ==================================================
+Outline    Size (um)            Corners (um)
+=========  ===================  ==================================================
+die        102.816 x 205.200    (0, 0) to (102.816, 205.200)
+core       101.088 x 203.040    (0.864, 1.080) to (101.952, 204.120)
+=========  ===================  ==================================================
+
+The core is 2.01 times as tall as wide, and the starting utilization is 52.4% once the edges are rounded to the row
+and site grid.
 
 =================  ============  ==================================================================
 Region             x (um)        Contents
@@ -348,3 +360,10 @@ The testbench in ``tb/`` is written from this document and ``doc/interface.rst``
 reference model in ``model/``, with a ROB model that enforces the tag rule, and its workload run measures the
 throughput. ``tb/plan.rst`` lists its cases and ``doc/design_review.rst`` the review findings with the test or run
 that covers each.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``REPLAY_DEPTH`` 41, as committed in ``rtl/`` and ``sim/`` at 665e0b4. The outline above is
+fixed from it. A later RTL change needs a reason from a report, a review finding or a failing test, and the commit
+that makes it names that reason. The GOOD_MASK_B change of the ECO provision is the one change planned after freeze.

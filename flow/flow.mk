@@ -16,11 +16,12 @@ SYNTH_VT            ?= L
 CLOCK_PERIOD_PS     ?= 1111
 CLOCK_GATE_MIN_SIZE ?= 4
 
-# floorplan; set CORE_AREA and DIE_AREA (llx lly urx ury, um) to freeze the outline
+# floorplan; the outline is frozen with the RTL. With CORE_AREA and DIE_AREA
+# empty it is sized from the synthesis area at CORE_UTILIZATION and CORE_ASPECT.
 CORE_UTILIZATION ?= 53
 CORE_ASPECT      ?= 2.0
-CORE_AREA        ?=
-DIE_AREA         ?=
+CORE_AREA        ?= 0.864 1.080 101.952 204.120
+DIE_AREA         ?= 0 0 102.816 205.2
 
 # placement and routing layers
 MIN_ROUTING_LAYER ?= M2
@@ -220,6 +221,7 @@ export FLOW_DRT_END_ITERATION=$(DRT_END_ITERATION)
 export FLOW_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
 export FLOW_ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
 export FLOW_ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION)
+export FLOW_SHIFT_SDC=$(abspath $(SDC_SHIFT))
 export FLOW_FILL_CELLS=$(FILL_CELLS)
 
 .PHONY: cts route eco finish gds signoff

@@ -32,7 +32,7 @@ it reruns nothing.
 | `SYNTH_VT` | `L` | flavours for mapping; the first gives flops and clock buffers |
 | `PLACE_VT` | `L SL` | flavours loaded for repair |
 | `CORE_UTILIZATION`, `CORE_ASPECT` | 53, 2.0 | outline from the measured area |
-| `CORE_AREA`, `DIE_AREA` | empty | frozen outline, `llx lly urx ury` in um |
+| `CORE_AREA`, `DIE_AREA` | `0.864 1.080 101.952 204.120`, `0 0 102.816 205.2` | frozen outline, `llx lly urx ury` in um; empty to size the core from the area |
 | `PLACE_DENSITY` | 0.60 | global placement target density |
 | `SCAN_CHAINS` | 8 | chains, the last one for `axi_clk` |
 | `SCAN_SYNC_PATTERN` | `*sync_stage1*` | synchroniser first stages, never a chain's last flop |
@@ -64,10 +64,13 @@ flop that already drives a port. The chain order is in
 
 ## Floorplan
 
-The core is sized from the cell area after the scan swap plus the macro
-area at 53% utilization and an aspect of 2:1, rounded to 0.432 um in x and
-2.16 um in y. The x budget of the plan is given for a 102 um core and
-scales with the core width.
+The outline is frozen with the RTL: a 102.816 x 205.2 um die and a
+101.088 x 203.04 um core. It was sized from the cell area after the scan
+swap plus the macro area at 53% utilization and an aspect of 2:1, rounded
+to 0.432 um in x and 2.16 um in y, and the flow still does that when
+`CORE_AREA` and `DIE_AREA` are set empty. Both ways give the same floorplan
+database for the frozen RTL. The x budget of the plan is given for a 102 um
+core and scales with the core width.
 
 | Region | x (um, 102 um core) | Contents |
 |---|---|---|
