@@ -8,7 +8,6 @@ source $::env(FLOW_SCRIPTS)/strips.tcl
 
 read_db $results/5_route.odb
 set ::clock_tree_built 1
-read_constraints
 set_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -38,10 +37,18 @@ proc net_signatures {} {
 }
 
 # Repairs are timed on the router's extraction. New and changed nets fall
-# back to global-route estimates.
+# back to global-route estimates. The port budgets refer to the register
+# nearest the mean clock arrival, chosen when the constraints are read, so
+# they are read once the extraction is in, and the extraction once more for
+# the output loads that they set.
+proc read_extraction {spef} {
+  foreach corner {ss ff} { read_spef -corner $corner $spef }
+}
 global_route -start_incremental
 estimate_parasitics -global_routing
-foreach corner {ss ff} { read_spef -corner $corner $results/5_route.spef }
+read_extraction $results/5_route.spef
+read_constraints
+read_extraction $results/5_route.spef
 set before [corner_lines 5_eco_before func]
 report_worst_paths $reports/5_eco.before_paths.txt
 set signatures [net_signatures]
@@ -49,10 +56,25 @@ set cells_before [llength [$block getInsts]]
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
+# scan_en is held by case analysis in both modes, so repair_design passes it
+# over unless the case is lifted. Its routed branches reached 405 ps at the
+# clock gates' SE pins.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_utilization 80
 unset_dont_use $::env(FLOW_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 5
+
+# Shift mode holds its inputs from the mean arrival too, and missed hold on
+# a fill input where func did not. Its constraints are read over func's,
+# which they override item by item (both modes have the same exceptions),
+# and func's are read again before the reports.
+read_sdc $::env(FLOW_SHIFT_SDC)
+set shift_before [corner_lines 5_eco_before shift]
+repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 5
+set shift_after [corner_lines 5_eco_repaired shift]
+read_constraints
 set_dont_use $::env(FLOW_HOLD_CELLS)
 global_connect
 
@@ -165,10 +187,12 @@ save_stage [expr {$failed ? "5_eco.failed" : "5_eco"}]
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/5_eco.spef
-foreach corner {ss ff} { read_spef -corner $corner $results/5_eco.spef }
+read_extraction $results/5_eco.spef
+read_constraints
+read_extraction $results/5_eco.spef
 report_stage 5_eco
 report_worst_paths $reports/5_eco.worst_paths.txt
-write_summary $reports/5_eco.corners.txt [concat $before [corner_lines 5_eco func] \
+write_summary $reports/5_eco.corners.txt [concat $before $shift_before $shift_after [corner_lines 5_eco func] \
   [list "5_eco cells_added [expr {$cells_after - $cells_before}]" "5_eco nets_rerouted $changed" "5_eco drc $violations"]]
 
 if {$failed} { error "eco: $failed check group(s) failed, see $reports/5_eco.checks.txt" }
