@@ -56,6 +56,41 @@ set cells_before [llength [$block getInsts]]
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
+# Endpoints that miss hold on the extraction get a delay cell of their own
+# first. Once the repair has touched a driver's net it times that net on a
+# larger estimate, and a scan input that it counted as mended missed by
+# 5.4 ps again after routing.
+set misses {}
+foreach path_end [find_timing_paths -path_delay min -scenes ff -slack_max 0 -group_path_count 200 -sort_by_slack] {
+  lappend misses [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+}
+set delay_cells 0
+foreach miss $misses {
+  lassign $miss name slack
+  set setup [get_property [get_pins $name] slack_max]
+  if {$setup < 100.0} {
+    puts [format "eco: %s misses hold by %.1f ps but has only %.1f ps of setup, left to the repair" $name [expr {-$slack}] $setup]
+    continue
+  }
+  set cell [expr {$slack > -10.0 ? "HB2xp67_ASAP7_75t_L" : ($slack > -20.0 ? "HB3xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L")}]
+  set split [string last / $name]
+  set load [$block findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$load eq "NULL"} { set load [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]] }
+  if {$load eq "NULL"} { error "eco: no instance for $name" }
+  set load_pin [$load findITerm [string range $name [expr {$split + 1}] end]]
+  set driver_net [$load_pin getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "eco_hold_$delay_cells"]
+  set delayed_net [odb::dbNet_create $block "eco_hold_net_$delay_cells"]
+  $load_pin disconnect
+  $load_pin connect $delayed_net
+  [$delay findITerm A] connect $driver_net
+  [$delay findITerm Y] connect $delayed_net
+  $delay setLocation {*}[$load getLocation]
+  $delay setPlacementStatus PLACED
+  puts [format "eco: %s misses hold by %.1f ps, %s put in front of it" $name [expr {-$slack}] $cell]
+  incr delay_cells
+}
+
 # scan_en is held by case analysis in both modes, so repair_design passes it
 # over unless the case is lifted. Its routed branches reached 405 ps at the
 # clock gates' SE pins.
