@@ -304,10 +304,11 @@ $(BLOCK_BUILD)/final.gds: $(SIGS)/gds.sig
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_CONFIG ?= signoff/rbu.toml
+SIGNOFF_ARGS   ?=
 signoff: $(BLOCK_BUILD)/final.gds
 	@mkdir -p $(FLOW_LOGS)
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) 2>&1 | tee $(FLOW_LOGS)/signoff.log || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_LOGS)/signoff.log || status=1; \
 	ODB=$(BLOCK_BUILD)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW_LOGS)/check_floorplan.log || status=1; \
 	ODB=$(BLOCK_BUILD)/6_final.odb $(OPENROAD) -exit -no_init scripts/vt_mix.tcl 2>&1 \

@@ -57,13 +57,36 @@ set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 # Endpoints that miss hold on the extraction get a delay cell of their own
-# first. Once the repair has touched a driver's net it times that net on a
-# larger estimate, and a scan input that it counted as mended missed by
-# 5.4 ps again after routing.
+# after the repair. Once the repair has touched a driver's net it times that
+# net on a larger estimate, and a scan input that it counted as mended missed
+# by 5.4 ps again after routing. The cells are put in with odb, after every
+# resizer command, since the resizer's parasitics do not follow such edits.
 set misses {}
 foreach path_end [find_timing_paths -path_delay min -scenes ff -slack_max 0 -group_path_count 200 -sort_by_slack] {
   lappend misses [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
 }
+
+# scan_en is held by case analysis in both modes, so repair_design passes it
+# over unless the case is lifted. Its routed branches reached 405 ps at the
+# clock gates' SE pins.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_utilization 80
+unset_dont_use $::env(FLOW_HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 5
+
+# Shift mode holds its inputs from the mean arrival too, and missed hold on
+# a fill input where func did not. Its constraints are read over func's,
+# which they override item by item (both modes have the same exceptions),
+# and func's are read again before the reports.
+read_sdc $::env(FLOW_SHIFT_SDC)
+set shift_before [corner_lines 5_eco_before shift]
+repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 5
+set shift_after [corner_lines 5_eco_repaired shift]
+read_constraints
+set_dont_use $::env(FLOW_HOLD_CELLS)
+
 set delay_cells 0
 foreach miss $misses {
   lassign $miss name slack
@@ -90,27 +113,6 @@ foreach miss $misses {
   puts [format "eco: %s misses hold by %.1f ps, %s put in front of it" $name [expr {-$slack}] $cell]
   incr delay_cells
 }
-
-# scan_en is held by case analysis in both modes, so repair_design passes it
-# over unless the case is lifted. Its routed branches reached 405 ps at the
-# clock gates' SE pins.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_utilization 80
-unset_dont_use $::env(FLOW_HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 5
-
-# Shift mode holds its inputs from the mean arrival too, and missed hold on
-# a fill input where func did not. Its constraints are read over func's,
-# which they override item by item (both modes have the same exceptions),
-# and func's are read again before the reports.
-read_sdc $::env(FLOW_SHIFT_SDC)
-set shift_before [corner_lines 5_eco_before shift]
-repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 5
-set shift_after [corner_lines 5_eco_repaired shift]
-read_constraints
-set_dont_use $::env(FLOW_HOLD_CELLS)
 global_connect
 
 # Only new and resized cells move, so that few routed nets go stale.
