@@ -15,4 +15,9 @@ route-trial2,2026-12-25,01e9415,route,-35.7,-75.3,-6.5,0,0,,,,scratch run with t
 place-d41,2026-12-25,01e9415,place,58.2,0.0,-10.2,,,44080,5983.3,53.8,REPLAY_DEPTH 41 trial; die 102.816 x 205.2 um; ideal clocks
 cts-d41,2026-12-25,01e9415,cts,3.8,0.0,3.2,,,47920,6545.2,,REPLAY_DEPTH 41 trial (44080 placed); shift SS +1063.4 and FF hold +4.9; nearest the planned 48000 after the tree
 ci-clone,2026-12-25,50ad9fe,place,2.8,0.0,,,,46438,,53.2,.ci/run in a fresh clone at 4 threads: 7 passed 0 failed in 14 minutes
-ci-clone-2,2026-12-25,665e0b4,place,6.8,0.0,,,,44381,,,.ci/run in a fresh clone at 8 threads with REPLAY_DEPTH 41 and the kept register copies: 10 passed 0 failed in about 20 minutes
+ci-clone-2,2026-12-25,665e0b4,place,6.8,0.0,,,,44381,,,.ci/run in a fresh clone at 8 threads with REPLAY_DEPTH 41: 10 passed 0 failed in about 20 minutes; the keep attribute sat on the copies' wires only, so synthesis still merged them (23 of 92 flops)
+place-d41-final,2026-12-25,9765f01,place,36.0,0.0,-11.8,,,43580,5890.0,53.3,frozen RTL at depth 41 with all 92 pipe copy flops; ideal clocks
+cts-d41-final,2026-12-25,9765f01,cts,1.8,0.0,4.6,,,47610,6474.7,56.2,6 clock leaves split; 153 cells moved out of the TLB strips; shift FF hold +1.4
+route-d41-final,2026-12-25,9765f01,route,-9.3,-17.8,-5.0,0,0,47785,6494.1,56.3,repair_design at global route; flow's extraction
+eco-d41-final,2026-12-25,9765f01,eco,8.0,0.0,3.7,,0,47956,6514.9,56.4,third eco run: 171 cells added (6 delay cells before endpoints missing on the extraction); 394 nets rerouted
+signoff-d41,2026-12-25,9765f01,signoff,7.95,0.0,3.72,0,0,47956,6514.9,56.4,SIGNOFF PASS 28 passed; hold is FF in both modes; clock-pin slew 43.6 ps TT; IR 2.27%; 68.2 mW; recorded in runs/signoff.csv

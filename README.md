@@ -6,38 +6,40 @@ background: it finds the page state in a per-pipe barrier TLB, looks the object 
 when the page is relocating, and writes the corrected reference back to the ROB. It is a flat ASAP7 hard block at
 900 MHz with 11 SRAM macros, and this repository holds everything from the specification to the GDS.
 
-![Placement at depth 44: pipe registers in blue along the west pins, replay queue in orange, correction pipeline in green, miss registers in red, macros in grey](runs/layout_place.png)
+![Final layout at depth 41: pipe registers in blue along the west pins, replay queue in orange, correction pipeline in green, miss registers in red, macros in grey](runs/layout_final.png)
 
-The block is **not signed off**. The first whole sign-off run (at `REPLAY_DEPTH` 44) gave SIGNOFF FAIL with 24 checks
-passed and five failed, each listed with its figure in `signoff/pending`. The depth has since been set to 41, and that
-revision has been taken through the clock tree but not yet routed.
+The block is **signed off**: `make signoff` at depth 41 gave `SIGNOFF PASS rbu: 28 passed` (`runs/signoff.rst`), and
+`signoff/pending` is empty. The RTL is frozen at `REPLAY_DEPTH` 41 and the outline with it (a 102.816 x 205.2 um
+die). A later RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Runs are named as in `runs/runs.csv`. Figures through the SRAM macros rest on their typical-only view and are
-estimates.
+Runs are named as in `runs/runs.csv`, and `runs/signoff.csv` holds the figures that sign-off compares later runs
+against. Figures through the SRAM macros rest on their typical-only view and are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| references checked per cycle | at least 4.0 | 4.000 | `make bench`, `test=workload` | c3de573 |
-| forwarding lookups per cycle | at least 1.0 | 1.000 (0.239 with mixed traffic, not held to 1.0) | `make bench`, `test=workload` | c3de573 |
-| bench runs on the RTL | all pass | 11 of 11 (also at depths 24 and 45; one check fails at 48) | `make bench` | c3de573 |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff-first` | 01e9415 |
-| setup at SS, func, 900 MHz | no violation | -9.8 ps routed (one clock-gate enable); +3.8 ps after the tree at depth 41 | `signoff-first`, `cts-d41` | 01e9415 |
-| hold at FF, both modes | no violation | -3.9 ps routed (three scan-in pins) | `signoff-first` | 01e9415 |
-| setup and hold, shift | no violation | +1,052 ps setup at SS, hold as func | `signoff-first` | 01e9415 |
-| port registers near the mean arrival | 5% of the period (55.5 ps) | 43.9 ps | `signoff-first` | 01e9415 |
-| clock-pin slew at TT | at most 60 ps | 69.9 ps on 6 pins | `signoff-first` | 01e9415 |
-| data slew at SS | Liberty's 320 ps | 98 pins over, led by one tie net (5.6 ns) | `signoff-first` | 01e9415 |
-| placed cells | about 48,000 | 47,920 after the tree at depth 41; 50,501 routed at depth 44 | `cts-d41`, `signoff-first` | 01e9415 |
-| starting utilization | 53% | 53.4% placed, 56.8% routed (depth 44) | `place-d44`, `signoff-first` | df0b3b0, 01e9415 |
-| SLVT share | at most 28% | 0.59% | `signoff-first` | 01e9415 |
-| static IR drop | at most 3% per rail | 2.25% (15.7 mV) | `signoff-first` | 01e9415 |
-| DRC, at macro pins too | zero | 0 DRC, 0 router violations | `signoff-first` | 01e9415 |
-| M7 bands | left empty | 9 bands, no shape in them in the GDS | `signoff-first` (`check_m7_bands.py`) | 01e9415 |
-| power, workload | estimate | 68.5 mW, 58.3 mW of it the macros' stated figures | `signoff-first` | 01e9415 |
-| outline | about twice as tall as wide | die 102.8 x 205.2 um at depth 41, not frozen | `place-d41` | 01e9415 |
-| placed setup at SS, ideal clocks | within 5% of the period (-56 ps) | +6.8 ps at depth 41 (44,381 cells, 8 threads); +58.2 ps in a 4-thread trial; +5.6 ps at depth 44 | `ci-clone-2`, `place-d41`, `place-d44` | 665e0b4, 01e9415, df0b3b0 |
+| references checked per cycle | at least 4.0 | 4.000 | `signoff-d41`, `test=workload` | 9765f01 |
+| forwarding lookups per cycle | at least 1.0 | 1.000 (0.239 with mixed traffic, not held to 1.0) | `signoff-d41`, `test=workload` | 9765f01 |
+| bench runs on the RTL | all pass | 11 of 11 (also at depths 24 and 45; one check fails at 48) | `signoff-d41` | 9765f01 |
+| bench runs on the final netlist | all pass from every start state | 11 of 11, from three seeds and all ones | `signoff-d41` | 9765f01 |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff-d41` | 9765f01 |
+| mutants | 85% caught, 70% of control | 29 of 30, 19 of 20 | `signoff-d41` | 9765f01 |
+| setup at SS, func, 900 MHz | no violation | +7.95 ps (TNS 0) | `signoff-d41` | 9765f01 |
+| hold at FF, both modes | no violation | +3.72 ps (TNS 0) | `signoff-d41` | 9765f01 |
+| setup, shift | no violation | +1,058 ps at SS | `signoff-d41` | 9765f01 |
+| port registers near the mean arrival | 5% of the period (55.5 ps) | 50.7 ps | `signoff-d41` | 9765f01 |
+| clock-pin slew at TT | at most 60 ps | 43.6 ps | `signoff-d41` | 9765f01 |
+| data slew | Liberty's 320 ps | 291 ps worst | `signoff-d41` | 9765f01 |
+| placed cells | about 48,000 | 47,956 | `signoff-d41` | 9765f01 |
+| starting utilization | 53% | 52.4% at the floorplan, 56.4% routed | `signoff-d41` | 9765f01 |
+| SLVT share | at most 28% | 0.47% | `signoff-d41` | 9765f01 |
+| static IR drop | at most 3% per rail | 2.27% VDD, 1.99% VSS | `signoff-d41` | 9765f01 |
+| DRC, at macro pins too | zero | 0 DRC, 0 router violations | `signoff-d41` | 9765f01 |
+| M7 bands | left empty | no shape on a reserved track in the GDS | `signoff-d41` (`check_m7_bands.py`) | 9765f01 |
+| TLB pin strips | free of other logic | 0 cells of other logic | `signoff-d41` (`check_floorplan.tcl`) | 9765f01 |
+| power, workload | estimate | 68.2 mW, 58.2 mW of it the macros' stated figures | `signoff-d41` | 9765f01 |
+| outline | about twice as tall as wide | die 102.816 x 205.2 um, core 101.088 x 203.04 um, frozen | `signoff-d41` | e1eef57 |
 
 ## Tools
 
@@ -60,8 +62,8 @@ Its last line counts the steps that passed and failed.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `finish`, `gds` | flow stages, each saving a database under `build/rbu/` |
-| `make signoff` | rebuilds the block to GDS and runs the whole sign-off with our own checks |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | flow stages, each saving a database under `build/rbu/` |
+| `make signoff` | rebuilds the block to GDS and runs the whole sign-off with our own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make scan-shift`, `xcheck` | scan shift through every chain, and the four-state reset simulation |
 | `make bench`, `mutants`, `coverage` | sign-off's function checks on the RTL |
 | `make early`, `check-floorplan`, `vt-mix` | checks on the placed database |

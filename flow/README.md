@@ -48,6 +48,11 @@ corner with a 1111 ps target, in LVT only. The netlist is written as
 `1_synth.v` and, for sign-off, as `synth.v`. SLVT is left to timing repair,
 which keeps it below the 28% limit.
 
+The pipes' register copies carry a keep attribute in the RTL, which the
+frontend puts on their wires. Synthesis sets it on the flops that drive
+those wires as well, since opt_merge would otherwise fold the four equal
+copies into pipe 0's flops.
+
 ## Scan
 
 At the floorplan every DFFHQN is rebuilt as the SDFH flop of the same drive
@@ -100,7 +105,13 @@ partial blockages at 50% for the tester logic and for the cells of the
 later ECO. The detailed placer takes partial blockages for hard ones and
 then cannot legalise the slices, so they are removed once global placement
 has used them. The hard pin face blockages stay in the placed database and
-must be removed by the stage that inserts the hold buffers.
+must be removed by the stage that inserts the hold buffers. The `cts`
+stage removes them before hold repair. Legalisation then moves port and
+hold buffers of the load path into the strips, so after the repair the
+stage pushes every cell that is not on a TLB net, or on a buffer chain
+from one, out of the strips with blockages put back for one legalisation
+and the TLB's own cells held in place. The `route` and `eco` stages do
+the same after their repairs, and all three fail if a cell is left.
 
 ## Pins
 
@@ -137,6 +148,8 @@ The results are in `build/rbu/reports/STAGE.checks.txt`.
 | bands | floorplan | a supply shape or pin on M7 inside a band |
 | taps | floorplan, place | a row or placed cell more than 30 um from a tap |
 | blockages | place | a placed cell on a hard placement blockage |
+| strips | cts, route, eco | a cell of other logic in front of a TLB pin face |
+| leaf_slew | cts | a clock leaf whose pins read over 45 ps at SS |
 | constraints | all | any `check_setup` item; at the floorplan only the open scan inputs (`*/SI`) are allowed |
 | log | all | an STA warning that an SDC object matched nothing, or any tool error (`check_log.py`) |
 
@@ -166,10 +179,16 @@ leaf read over 60 ps at TT once routed. The stage fails if a leaf is still over 
 copies would exceed 60 ps of slew at SS with the four flops that the second-mask change adds. After the tree the
 constraints are read again, so the port budgets count from the tree's mean arrival. 
 
-The `eco` stage reads the routed database and the router's own extraction, which gave the same worst setup and hold
-endpoints as sign-off to the picosecond. It repairs setup with a 10 ps margin at SS and hold with 6 ps at FF, and only
-new and resized cells are legalised, the rest being locked for the step. Nets whose pins, cells or places changed
-lose their wires and are routed again incrementally. When the router stops on a pin that has lost its access point
-beside an edit (DRT-1231), that pin's net is also unrouted and the router runs again, at most four times.
+The `eco` stage reads the routed database and the router's own extraction, which gives the same worst setup and
+hold endpoints as sign-off to the picosecond. The constraints are read after the extraction, because the port
+budgets refer to the register nearest the mean clock arrival, and that register is chosen when the SDC is read. The
+stage repairs slew and capacitance (on `scan_en` too, with its case analysis lifted for the step), setup with a
+10 ps margin at SS and hold with 6 ps at FF, then hold in shift mode with that mode's constraints read over func's.
+Each endpoint that missed hold on the extraction also gets a delay cell of its own after the repair, because the
+resizer times a net that it has touched on a larger estimate and can count such an endpoint as mended when it is
+not. Only new and resized cells are legalised, the rest being locked for the step. Nets whose pins, cells or places
+changed lose their wires and are routed again incrementally. When the router stops on a pin that has lost its access
+point beside an edit (DRT-1231), or leaves violations against old wires, those nets are also unrouted and the router
+runs again, at most four times.
 
 The runs are recorded in `runs/clock-tree.rst`, `runs/route.rst`, `runs/signoff-first.rst` and `runs/signoff.rst`.
