@@ -56,7 +56,7 @@ core at 53% utilization              about 102 x 205 um   (6,000 + 4,916) / 0.53
 
 The cell count is an estimate. It is driven mostly by the queue depth, so the depth is set within its allowed range
 to come nearest the planned size, and the throughput holds at any depth. At 41 entries the routed block holds about
-48,000 cells with its tree and repair buffers (``runs/runs.csv``).
+48,000 cells with its tree and repair buffers (47,956 in run ``signoff-d41`` of ``runs/runs.csv``).
 
 Pipeline
 --------
@@ -243,8 +243,8 @@ Floorplan
 
 The block is one flat level, about twice as tall as wide. The outline was computed from the measured synthesis area
 at 53% starting utilization until RTL freeze, and is now fixed. The frozen RTL (``REPLAY_DEPTH`` 41) synthesizes to
-5,849.5 um2 of cells after the scan swap, which with 4,915.7 um2 of macros gives the outline below. The x budget is
-given for a 102 um core and scales with the core width.
+5,849.5 um2 of cells after the scan swap (run ``signoff-d41``), which with 4,915.7 um2 of macros gives the outline
+below. The x budget is given for a 102 um core and scales with the core width.
 
 =========  ===================  ==================================================
 Outline    Size (um)            Corners (um)
