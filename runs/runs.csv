@@ -21,3 +21,4 @@ cts-d41-final,2026-12-25,9765f01,cts,1.8,0.0,4.6,,,47610,6474.7,56.2,6 clock lea
 route-d41-final,2026-12-25,9765f01,route,-9.3,-17.8,-5.0,0,0,47785,6494.1,56.3,repair_design at global route; flow's extraction
 eco-d41-final,2026-12-25,9765f01,eco,8.0,0.0,3.7,,0,47956,6514.9,56.4,third eco run: 171 cells added (6 delay cells before endpoints missing on the extraction); 394 nets rerouted
 signoff-d41,2026-12-25,9765f01,signoff,7.95,0.0,3.72,0,0,47956,6514.9,56.4,SIGNOFF PASS 28 passed; hold is FF in both modes; clock-pin slew 43.6 ps TT; IR 2.27%; 68.2 mW; recorded in runs/signoff.csv
+ci-clone-3,2026-12-25,1b0267d,place,36.0,0.0,,,,43580,,,.ci/run in a fresh clone with an empty HOME at 8 threads: 10 passed 0 failed in 17.5 minutes; flow self-test 18 of 18
