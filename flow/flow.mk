@@ -186,10 +186,10 @@ GRT_ADJUSTMENT        ?= 0.25
 GRT_LAYER_ADJUSTMENTS ?=
 DRT_END_ITERATION     ?= 64
 
-# timing ECO on the routed database
-ECO_SETUP_MARGIN_PS ?= 10
-ECO_HOLD_MARGIN_PS  ?= 6
-ECO_DRT_END_ITERATION ?= 20
+# post-route repair on the routed database
+POSTROUTE_SETUP_MARGIN_PS ?= 10
+POSTROUTE_HOLD_MARGIN_PS  ?= 6
+POSTROUTE_DRT_END_ITERATION ?= 20
 
 # fill and stream
 FILL_CELLS     ?= $(foreach vt,$(PLACE_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -218,17 +218,17 @@ export FLOW_MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
 export FLOW_GRT_ADJUSTMENT=$(GRT_ADJUSTMENT)
 export FLOW_GRT_LAYER_ADJUSTMENTS=$(GRT_LAYER_ADJUSTMENTS)
 export FLOW_DRT_END_ITERATION=$(DRT_END_ITERATION)
-export FLOW_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
-export FLOW_ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
-export FLOW_ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION)
+export FLOW_POSTROUTE_SETUP_MARGIN_PS=$(POSTROUTE_SETUP_MARGIN_PS)
+export FLOW_POSTROUTE_HOLD_MARGIN_PS=$(POSTROUTE_HOLD_MARGIN_PS)
+export FLOW_POSTROUTE_DRT_END_ITERATION=$(POSTROUTE_DRT_END_ITERATION)
 export FLOW_SHIFT_SDC=$(abspath $(SDC_SHIFT))
 export FLOW_FILL_CELLS=$(FILL_CELLS)
 
-.PHONY: cts route eco finish gds signoff
+.PHONY: cts route postroute finish gds signoff
 
 cts:    $(BLOCK_BUILD)/4_cts.odb
 route:  $(BLOCK_BUILD)/5_route.odb
-eco:    $(BLOCK_BUILD)/5_eco.odb
+postroute: $(BLOCK_BUILD)/5_postroute.odb
 finish: $(BLOCK_BUILD)/6_final.odb
 gds:    $(BLOCK_BUILD)/final.gds
 
@@ -247,16 +247,16 @@ $(SIGS)/route.sig: $(BLOCK_BUILD)/4_cts.odb FORCE
 	  DRT_END_ITERATION=$(DRT_END_ITERATION) HOLD_CELLS="$(HOLD_CELLS)" HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
 	  PLACE_VT="$(PLACE_VT)"
 
-$(SIGS)/eco.sig: $(BLOCK_BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(BLOCK_BUILD)/5_route.spef $(SDC_FUNC) $(SDC_SHIFT) flow/scripts/eco.tcl flow/scripts/strips.tcl flow/scripts/corners.tcl \
+$(SIGS)/postroute.sig: $(BLOCK_BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(BLOCK_BUILD)/5_route.spef $(SDC_FUNC) $(SDC_SHIFT) flow/scripts/postroute.tcl flow/scripts/strips.tcl flow/scripts/corners.tcl \
 	  flow/scripts/modes.tcl flow/scripts/report.tcl flow/scripts/checks.tcl $(COMMON_SCRIPTS) \
 	  -- MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) \
 	  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS)" \
-	  DRT_END_ITERATION=$(DRT_END_ITERATION) HOLD_CELLS="$(HOLD_CELLS)" ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
-	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-	  ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) PLACE_VT="$(PLACE_VT)"
+	  DRT_END_ITERATION=$(DRT_END_ITERATION) HOLD_CELLS="$(HOLD_CELLS)" POSTROUTE_SETUP_MARGIN_PS=$(POSTROUTE_SETUP_MARGIN_PS) \
+	  POSTROUTE_HOLD_MARGIN_PS=$(POSTROUTE_HOLD_MARGIN_PS) \
+	  POSTROUTE_DRT_END_ITERATION=$(POSTROUTE_DRT_END_ITERATION) PLACE_VT="$(PLACE_VT)"
 
-$(SIGS)/finish.sig: $(BLOCK_BUILD)/5_eco.odb FORCE
+$(SIGS)/finish.sig: $(BLOCK_BUILD)/5_postroute.odb FORCE
 	@$(STAMP) $@ $< flow/scripts/finish.tcl flow/scripts/checks.tcl $(COMMON_SCRIPTS) \
 	  -- FILL_CELLS="$(FILL_CELLS)" PLACE_VT="$(PLACE_VT)"
 
@@ -283,11 +283,11 @@ $(BLOCK_BUILD)/5_route.odb: $(SIGS)/route.sig
 	@cat $(FLOW_REPORTS)/5_route.corners.txt
 	$(call mode_report,5_route,$(BLOCK_BUILD)/5_route.spef)
 
-$(BLOCK_BUILD)/5_eco.odb: $(SIGS)/eco.sig
-	$(call run_stage,5_eco,$(RUN_OR) flow/scripts/eco.tcl)
-	@$(CHECKLOG) $(FLOW_LOGS)/5_eco.log || { mv $@ $(@:.odb=.failed.odb); exit 1; }
-	@cat $(FLOW_REPORTS)/5_eco.corners.txt
-	$(call mode_report,5_eco,$(BLOCK_BUILD)/5_eco.spef)
+$(BLOCK_BUILD)/5_postroute.odb: $(SIGS)/postroute.sig
+	$(call run_stage,5_postroute,$(RUN_OR) flow/scripts/postroute.tcl)
+	@$(CHECKLOG) $(FLOW_LOGS)/5_postroute.log || { mv $@ $(@:.odb=.failed.odb); exit 1; }
+	@cat $(FLOW_REPORTS)/5_postroute.corners.txt
+	$(call mode_report,5_postroute,$(BLOCK_BUILD)/5_postroute.spef)
 
 $(BLOCK_BUILD)/6_final.odb: $(SIGS)/finish.sig
 	$(call run_stage,6_final,$(RUN_OR) flow/scripts/finish.tcl)

@@ -84,3 +84,8 @@ min = 4.0
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: a 102.816 x 205.2 um die at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21098.0

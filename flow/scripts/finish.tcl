@@ -3,7 +3,7 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
 
-read_db $results/5_eco.odb
+read_db $results/5_postroute.odb
 
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires above them.

@@ -1,4 +1,4 @@
-# Timing ECO on the routed database against its own extraction
+# Post-route repair on the routed database against its own extraction
 
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
@@ -49,8 +49,8 @@ estimate_parasitics -global_routing
 read_extraction $results/5_route.spef
 read_constraints
 read_extraction $results/5_route.spef
-set before [corner_lines 5_eco_before func]
-report_worst_paths $reports/5_eco.before_paths.txt
+set before [corner_lines 5_postroute_before func]
+report_worst_paths $reports/5_postroute.before_paths.txt
 set signatures [net_signatures]
 set cells_before [llength [$block getInsts]]
 set masters [dict create]
@@ -72,18 +72,18 @@ foreach path_end [find_timing_paths -path_delay min -scenes ff -slack_max 0 -gro
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_utilization 80
+repair_timing -setup -setup_margin $::env(FLOW_POSTROUTE_SETUP_MARGIN_PS) -repair_tns 100 -max_utilization 80
 unset_dont_use $::env(FLOW_HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 5
+repair_timing -hold -hold_margin $::env(FLOW_POSTROUTE_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 5
 
 # Shift mode holds its inputs from the mean arrival too, and missed hold on
 # a fill input where func did not. Its constraints are read over func's,
 # which they override item by item (both modes have the same exceptions),
 # and func's are read again before the reports.
 read_sdc $::env(FLOW_SHIFT_SDC)
-set shift_before [corner_lines 5_eco_before shift]
-repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 5
-set shift_after [corner_lines 5_eco_repaired shift]
+set shift_before [corner_lines 5_postroute_before shift]
+repair_timing -hold -hold_margin $::env(FLOW_POSTROUTE_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 5
+set shift_after [corner_lines 5_postroute_repaired shift]
 read_constraints
 set_dont_use $::env(FLOW_HOLD_CELLS)
 
@@ -92,25 +92,25 @@ foreach miss $misses {
   lassign $miss name slack
   set setup [get_property [get_pins $name] slack_max]
   if {$setup < 100.0} {
-    puts [format "eco: %s misses hold by %.1f ps but has only %.1f ps of setup, left to the repair" $name [expr {-$slack}] $setup]
+    puts [format "postroute: %s misses hold by %.1f ps but has only %.1f ps of setup, left to the repair" $name [expr {-$slack}] $setup]
     continue
   }
   set cell [expr {$slack > -10.0 ? "HB2xp67_ASAP7_75t_L" : ($slack > -20.0 ? "HB3xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L")}]
   set split [string last / $name]
   set load [$block findInst [string range $name 0 [expr {$split - 1}]]]
   if {$load eq "NULL"} { set load [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]] }
-  if {$load eq "NULL"} { error "eco: no instance for $name" }
+  if {$load eq "NULL"} { error "postroute: no instance for $name" }
   set load_pin [$load findITerm [string range $name [expr {$split + 1}] end]]
   set driver_net [$load_pin getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "eco_hold_$delay_cells"]
-  set delayed_net [odb::dbNet_create $block "eco_hold_net_$delay_cells"]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "postroute_hold_$delay_cells"]
+  set delayed_net [odb::dbNet_create $block "postroute_hold_net_$delay_cells"]
   $load_pin disconnect
   $load_pin connect $delayed_net
   [$delay findITerm A] connect $driver_net
   [$delay findITerm Y] connect $delayed_net
   $delay setLocation {*}[$load getLocation]
   $delay setPlacementStatus PLACED
-  puts [format "eco: %s misses hold by %.1f ps, %s put in front of it" $name [expr {-$slack}] $cell]
+  puts [format "postroute: %s misses hold by %.1f ps, %s put in front of it" $name [expr {-$slack}] $cell]
   incr delay_cells
 }
 global_connect
@@ -141,13 +141,13 @@ dict for {name pins} $signatures {
   if {[$block findNet $name] eq "NULL"} { incr changed }
 }
 set cells_after [llength [$block getInsts]]
-puts "eco: [expr {$cells_after - $cells_before}] cells added, $changed nets rerouted"
+puts "postroute: [expr {$cells_after - $cells_before}] cells added, $changed nets rerouted"
 
 if {[catch {
-  global_route -end_incremental -congestion_report_file $reports/5_eco.congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/5_postroute.congestion.rpt
 } message]} {
-  save_stage 5_eco.failed
-  error "eco global route: $message"
+  save_stage 5_postroute.failed
+  error "postroute global route: $message"
 }
 
 # The router can stop on a pin next to an edit that has lost its access
@@ -174,35 +174,35 @@ set start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set route_failed [catch {
-    detailed_route -output_drc $reports/5_eco.drc.rpt -output_maze $results/5_eco.maze.log \
-      -droute_end_iter $::env(FLOW_ECO_DRT_END_ITERATION) -drc_report_iter_step 5 -verbose 1
+    detailed_route -output_drc $reports/5_postroute.drc.rpt -output_maze $results/5_postroute.maze.log \
+      -droute_end_iter $::env(FLOW_POSTROUTE_DRT_END_ITERATION) -drc_report_iter_step 5 -verbose 1
   } message]
   set route_log [utl::teeStringEnd]
   if {$route_failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {$pins eq {} || $attempt >= 4} {
-      save_stage 5_eco.failed
-      error "eco detailed route, attempt $attempt: $message"
+      save_stage 5_postroute.failed
+      error "postroute detailed route, attempt $attempt: $message"
     }
     foreach {line pin} $pins {
       set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
-      if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+      if {$inst eq "NULL"} { error "postroute: no instance for pin $pin" }
       set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
       unroute $net
-      puts "eco: attempt $attempt, $pin had no access point, wire of [$net getName] removed"
+      puts "postroute: attempt $attempt, $pin had no access point, wire of [$net getName] removed"
     }
     continue
   }
   set violations [drt::detailed_route_num_drvs]
   if {$violations == 0 || $attempt >= 4} { break }
-  set names [violating_nets $reports/5_eco.drc.rpt]
+  set names [violating_nets $reports/5_postroute.drc.rpt]
   foreach name $names {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} { unroute $net }
   }
-  puts "eco: attempt $attempt left $violations violations, wires of [llength $names] nets removed"
+  puts "postroute: attempt $attempt left $violations violations, wires of [llength $names] nets removed"
 }
 puts "detailed_route: [expr {[clock seconds] - $start}] s"
 
@@ -212,24 +212,24 @@ proc check_router {violations} {
 }
 
 set orients [list {u_tlb\d} R0 {u_tag\M} MY {u_data\d} R0]
-set failed [record_checks $reports/5_eco.checks.txt {
+set failed [record_checks $reports/5_postroute.checks.txt {
   router {check_router $violations}
-  legal {check_legal $reports/5_eco.check_placement.txt}
+  legal {check_legal $reports/5_postroute.check_placement.txt}
   strips {check_strips}
   macros {check_macros $orients}
   supplies {check_supplies 0}
   constraints {check_constraints}
 }]
-save_stage [expr {$failed ? "5_eco.failed" : "5_eco"}]
+save_stage [expr {$failed ? "5_postroute.failed" : "5_postroute"}]
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/5_eco.spef
-read_extraction $results/5_eco.spef
+write_spef $results/5_postroute.spef
+read_extraction $results/5_postroute.spef
 read_constraints
-read_extraction $results/5_eco.spef
-report_stage 5_eco
-report_worst_paths $reports/5_eco.worst_paths.txt
-write_summary $reports/5_eco.corners.txt [concat $before $shift_before $shift_after [corner_lines 5_eco func] \
-  [list "5_eco cells_added [expr {$cells_after - $cells_before}]" "5_eco nets_rerouted $changed" "5_eco drc $violations"]]
+read_extraction $results/5_postroute.spef
+report_stage 5_postroute
+report_worst_paths $reports/5_postroute.worst_paths.txt
+write_summary $reports/5_postroute.corners.txt [concat $before $shift_before $shift_after [corner_lines 5_postroute func] \
+  [list "5_postroute cells_added [expr {$cells_after - $cells_before}]" "5_postroute nets_rerouted $changed" "5_postroute drc $violations"]]
 
-if {$failed} { error "eco: $failed check group(s) failed, see $reports/5_eco.checks.txt" }
+if {$failed} { error "postroute: $failed check group(s) failed, see $reports/5_postroute.checks.txt" }

@@ -62,7 +62,7 @@ Its last line counts the steps that passed and failed.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | flow stages, each saving a database under `build/rbu/` |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `postroute`, `finish`, `gds` | flow stages, each saving a database under `build/rbu/` |
 | `make signoff` | rebuilds the block to GDS and runs the whole sign-off with our own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make scan-shift`, `xcheck` | scan shift through every chain, and the four-state reset simulation |
 | `make bench`, `mutants`, `coverage` | sign-off's function checks on the RTL |

@@ -110,7 +110,7 @@ stage removes them before hold repair. Legalisation then moves port and
 hold buffers of the load path into the strips, so after the repair the
 stage pushes every cell that is not on a TLB net, or on a buffer chain
 from one, out of the strips with blockages put back for one legalisation
-and the TLB's own cells held in place. The `route` and `eco` stages do
+and the TLB's own cells held in place. The `route` and `postroute` stages do
 the same after their repairs, and all three fail if a cell is left.
 
 ## Pins
@@ -148,7 +148,7 @@ The results are in `build/rbu/reports/STAGE.checks.txt`.
 | bands | floorplan | a supply shape or pin on M7 inside a band |
 | taps | floorplan, place | a row or placed cell more than 30 um from a tap |
 | blockages | place | a placed cell on a hard placement blockage |
-| strips | cts, route, eco | a cell of other logic in front of a TLB pin face |
+| strips | cts, route, postroute | a cell of other logic in front of a TLB pin face |
 | leaf_slew | cts | a clock leaf whose pins read over 45 ps at SS |
 | constraints | all | any `check_setup` item; at the floorplan only the open scan inputs (`*/SI`) are allowed |
 | log | all | an STA warning that an SDC object matched nothing, or any tool error (`check_log.py`) |
@@ -165,7 +165,7 @@ read for both corners.
 |---|---|---|
 | `make cts` | `scan_en` buffered, one tie cell per load, trees for `clk` and `axi_clk`, SRAM clocks on register leaves, `axi_clk` balanced to `clk`, setup and hold repair | `4_cts.odb` |
 | `make route` | global route (fails on any overflow), one repair round, detailed route, extraction | `5_1_grt.odb`, `5_route.odb` |
-| `make eco` | setup and hold repair against the routed extraction, incremental global and detailed route, extraction | `5_eco.odb`, `5_eco.spef` |
+| `make postroute` | setup and hold repair against the routed extraction, incremental global and detailed route, extraction | `5_postroute.odb`, `5_postroute.spef` |
 | `make finish` | fill, `global_connect`, final database and DEF | `6_final.odb`, `final.def` |
 | `make gds` | GDS streamed with the platform's layer map, fakerams as black boxes | `final.gds` |
 | `make signoff` | all of the above, `signoff run` in both modes at SS, TT and FF, and our own checks | |
@@ -179,7 +179,7 @@ leaf read over 60 ps at TT once routed. The stage fails if a leaf is still over 
 copies would exceed 60 ps of slew at SS with the four flops that the second-mask change adds. After the tree the
 constraints are read again, so the port budgets count from the tree's mean arrival. 
 
-The `eco` stage reads the routed database and the router's own extraction, which gives the same worst setup and
+The `postroute` stage reads the routed database and the router's own extraction, which gives the same worst setup and
 hold endpoints as sign-off to the picosecond. The constraints are read after the extraction, because the port
 budgets refer to the register nearest the mean clock arrival, and that register is chosen when the SDC is read. The
 stage repairs slew and capacitance (on `scan_en` too, with its case analysis lifted for the step), setup with a
