@@ -1,4 +1,4 @@
-# Floorplan, macro, pin, routing-layer and scan targets of a placed or routed rbu database
+# Floorplan and scan intent of a placed or routed rbu database
 
 set odb_file [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/rbu/3_place.odb"}]
 
@@ -205,29 +205,6 @@ if {$flow_util eq ""} {
     verdict utilization_setting [expr {$flow_util == $util_target}] "the flow sizes the core at $flow_util%, target $util_target%"
 }
 
-# Macros inside the core, apart
-set outside {}
-set overlapping {}
-set unplaced {}
-set core_box [box $core]
-for {set i 0} {$i < [llength $macros]} {incr i} {
-    set inst [lindex $macros $i]
-    if {![$inst isPlaced]} { lappend unplaced [$inst getName] }
-    set here [box [$inst getBBox]]
-    if {[lindex $here 0] < [lindex $core_box 0] || [lindex $here 1] < [lindex $core_box 1] ||
-        [lindex $here 2] > [lindex $core_box 2] || [lindex $here 3] > [lindex $core_box 3]} {
-        lappend outside [$inst getName]
-    }
-    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
-        set other [lindex $macros $j]
-        if {[overlap $here [box [$other getBBox]]]} { lappend overlapping "[$inst getName]/[$other getName]" }
-    }
-}
-verdict macros_placed [expr {[llength $macros] == 11 && ![llength $unplaced]}] \
-    "[llength $macros] macros, 11 expected, [llength $unplaced] unplaced [first $unplaced]"
-verdict macros_in_core [expr {![llength $outside]}] "[llength $outside] outside the core [first $outside]"
-verdict macros_apart [expr {![llength $overlapping]}] "[llength $overlapping] overlapping pairs [first $overlapping]"
-
 # Macro orientation and pin faces
 proc pin_face {inst} {
     set body [box [$inst getBBox]]
@@ -252,6 +229,7 @@ set data_pattern [setting DATA_PATTERN *u_data*]
 set tlbs {}
 set tags {}
 set datas {}
+set unknown {}
 foreach inst $macros {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
@@ -262,9 +240,11 @@ foreach inst $macros {
     } elseif {$master eq "fakeram_256x128" && [string match $data_pattern $name]} {
         lappend datas $inst
     } else {
-        verdict macro_kind 0 "$name ($master) is neither a TLB, tag nor data macro"
+        lappend unknown "$name ($master)"
     }
 }
+verdict macro_kind [expr {[llength $macros] && ![llength $unknown]}] \
+    "[llength $macros] macros, [llength $unknown] neither a TLB, tag nor data macro [first $unknown]"
 
 set core_height [expr {double([$core dy])}]
 set bad {}
@@ -300,26 +280,6 @@ foreach inst $datas {
     if {[$inst getOrient] ne "R0" || $face ne "west"} { lappend bad "[$inst getName] [$inst getOrient] pins $face" }
 }
 verdict data_macros [expr {[llength $datas] == 2 && ![llength $bad]}] "[llength $datas] of 2, R0 with pins west; [llength $bad] off [first $bad]"
-
-# Legal placement
-# Halos and keep-outs are judged on legal positions, so a database from before legalization fails here.
-set row_spans [dict create]
-foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    dict lappend row_spans [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
-}
-set off_row {}
-foreach inst $cells {
-    lassign [box [$inst getBBox]] x0 y0 x1 y1
-    set legal 0
-    if {[dict exists $row_spans $y0]} {
-        foreach span [dict get $row_spans $y0] {
-            if {$x0 >= [lindex $span 0] && $x1 <= [lindex $span 1]} { set legal 1; break }
-        }
-    }
-    if {!$legal || ![$inst isPlaced]} { lappend off_row [$inst getName] }
-}
-verdict legal_placement [expr {![llength $off_row]}] "[llength $off_row] of [llength $cells] cells off the rows or unplaced [first $off_row]"
 
 # Keep-outs
 # No standard cell in a macro's halo. In front of a TLB pin face only cells of that pipe's TLB may
@@ -421,26 +381,21 @@ proc pipe_of {name} {
     }
 }
 
+# A port without a placed pin has no side, so it counts as on the wrong edge.
 set wrong_side {}
 set wrong_quarter {}
 set grouped 0
-set no_pin {}
-set pin_layers {}
 set die_height [expr {double([$die dy])}]
 set signal_ports 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     incr signal_ports
     set name [plain [$bterm getName]]
-    set pins [$bterm getBPins]
-    if {![llength $pins]} {
-        lappend no_pin $name
-        continue
-    }
-    foreach bpin $pins {
-        if {[$bpin getPlacementStatus] in {NONE UNPLACED}} { lappend no_pin $name }
+    set placed 0
+    foreach bpin [$bterm getBPins] {
+        if {[$bpin getPlacementStatus] in {NONE UNPLACED}} continue
         foreach pin_box [$bpin getBoxes] {
-            dict incr pin_layers [[$pin_box getTechLayer] getName]
+            incr placed
             lassign [box $pin_box] x0 y0 x1 y1
             set distance [dict create west [expr {$x0 - [$die xMin]}] east [expr {[$die xMax] - $x1}] \
                 south [expr {$y0 - [$die yMin]}] north [expr {[$die yMax] - $y1}]]
@@ -453,21 +408,14 @@ foreach bterm [$block getBTerms] {
             }
         }
     }
+    if {!$placed} { lappend wrong_side "$name without a placed pin" }
 }
-verdict pins_placed [expr {$signal_ports && ![llength $no_pin]}] "$signal_ports signal ports, [llength $no_pin] without a placed pin [first $no_pin]"
-verdict pin_sides [expr {![llength $wrong_side]}] "[llength $wrong_side] on the wrong edge [first $wrong_side]"
+verdict pin_sides [expr {$signal_ports && ![llength $wrong_side]}] "$signal_ports signal ports, [llength $wrong_side] on the wrong edge [first $wrong_side]"
 verdict pin_groups [expr {$grouped > 0 && ![llength $wrong_quarter]}] "$grouped west pins by pipe, [llength $wrong_quarter] outside their pipe's quarter, pipe 0 at the north [first $wrong_quarter]"
 
-# Routing layers
+# Routing layers of the flow
 set lowest [$tech findLayer [setting ALLOWED_BOTTOM_LAYER M2]]
 set highest [$tech findLayer [setting ALLOWED_TOP_LAYER M7]]
-set bottom [$lowest getRoutingLevel]
-set top [$highest getRoutingLevel]
-proc allowed {layer} {
-    set level [$layer getRoutingLevel]
-    expr {$level >= $::bottom && $level <= $::top}
-}
-
 set flow_layers [list [setting MIN_ROUTING_LAYER ""] [setting MAX_ROUTING_LAYER ""]]
 if {"" in $flow_layers} {
     verdict routing_setting 0 "MIN_ROUTING_LAYER and MAX_ROUTING_LAYER not given"
@@ -475,18 +423,14 @@ if {"" in $flow_layers} {
     set ok 1
     foreach name $flow_layers {
         set layer [$tech findLayer $name]
-        if {$layer eq "NULL" || ![allowed $layer]} { set ok 0 }
+        if {$layer eq "NULL" || [$layer getRoutingLevel] < [$lowest getRoutingLevel] || [$layer getRoutingLevel] > [$highest getRoutingLevel]} {
+            set ok 0
+        }
     }
     verdict routing_setting $ok "the flow routes signals on [join $flow_layers ..], allowed [$lowest getName]..[$highest getName]"
 }
 
-set bad_layers {}
-dict for {name count} $pin_layers {
-    if {![allowed [$tech findLayer $name]]} { lappend bad_layers "$name ($count pins)" }
-}
-verdict pin_layers [expr {![llength $bad_layers]}] "pins on [dict keys $pin_layers], [llength $bad_layers] layers outside [$lowest getName]..[$highest getName] [first $bad_layers]"
-
-# Signal wires, decoded segment by segment. A via may land on M1, since cell pins sit there.
+# Signal shapes on M7, decoded segment by segment
 # The Tcl binding of dbWireDecoder getRect wants pointers for its four offsets, so a patch is read
 # from the wire's own opcodes instead: the RECT opcode (14) and three operands (11) from
 # dbWireOpcode.h. One decoder serves every net, because deleting decoders from Tcl crashes this build.
@@ -494,8 +438,6 @@ set m7 [$tech findLayer M7]
 set m7_level [$m7 getRoutingLevel]
 set rect_opcodes {14 11 11 11}
 set m7_shapes {}
-set off_layer [dict create]
-set shapes [dict create segments 0 vias 0 patches 0]
 set undecoded {}
 set routed 0
 set decoder [odb::dbWireDecoder]
@@ -515,27 +457,17 @@ foreach net [$block getNets] {
             set last ""
         } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
             set point [lrange [$decoder getPoint] 0 1]
-            if {$last ne "" && $point ne $last} {
-                dict incr shapes segments
-                if {![allowed $layer]} { dict incr off_layer [$layer getName] }
-                if {[$layer getRoutingLevel] == $m7_level} {
-                    set half [expr {[$layer getWidth] / 2}]
-                    lassign $last xa ya
-                    lassign $point xb yb
-                    lappend m7_shapes [list "[$net getName] wire" [list \
-                        [expr {min($xa, $xb) - $half}] [expr {min($ya, $yb) - $half}] \
-                        [expr {max($xa, $xb) + $half}] [expr {max($ya, $yb) + $half}]]]
-                }
+            if {$last ne "" && $point ne $last && [$layer getRoutingLevel] == $m7_level} {
+                set half [expr {[$layer getWidth] / 2}]
+                lassign $last xa ya
+                lassign $point xb yb
+                lappend m7_shapes [list "[$net getName] wire" [list \
+                    [expr {min($xa, $xb) - $half}] [expr {min($ya, $yb) - $half}] \
+                    [expr {max($xa, $xb) + $half}] [expr {max($ya, $yb) + $half}]]]
             }
             set last $point
         } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-            dict incr shapes vias
             set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-            set via_top [$via getTopLayer]
-            set via_bottom [$via getBottomLayer]
-            if {![allowed $via_top] || ([$via_bottom getRoutingLevel] < $bottom && [$via_bottom getName] ne "M1")} {
-                dict incr off_layer "[$via getName]"
-            }
             if {$last ne ""} {
                 lassign $last x y
                 foreach via_box [$via getBoxes] {
@@ -557,8 +489,6 @@ foreach net [$block getNets] {
                 lappend undecoded "[$net getName] at opcode $index"
                 continue
             }
-            dict incr shapes patches
-            if {![allowed $layer]} { dict incr off_layer "[$layer getName] patch" }
             if {[$layer getRoutingLevel] == $m7_level} {
                 lassign $last x y
                 lassign $offsets rx0 ry0 rx1 ry1
@@ -566,16 +496,6 @@ foreach net [$block getNets] {
             }
         }
     }
-}
-set off [list]
-dict for {name count} $off_layer { lappend off "$name ($count)" }
-if {$routed} {
-    verdict signal_layers [expr {![llength $off] && ![llength $undecoded]}] [format \
-        "%d routed nets, %d segments, %d vias, %d patches, shapes outside %s..%s: %s; %d patches not decoded %s" \
-        $routed [dict get $shapes segments] [dict get $shapes vias] [dict get $shapes patches] \
-        [$lowest getName] [$highest getName] [expr {[llength $off] ? [first $off] : "none"}] [llength $undecoded] [first $undecoded]]
-} else {
-    puts "INFO signal_layers: no signal wires yet, so the flow's setting and the pins stand for the routing layers"
 }
 
 # Reserved M7 bands
@@ -598,7 +518,7 @@ for {set first 0} {$first < [llength $track_x]} {incr first 192} {
     lappend bands [list $x0 [$die yMin] $x1 [$die yMax]]
     lappend keepouts [list [expr {$x0 - $spacing}] [$die yMin] [expr {$x1 + $spacing}] [$die yMax]]
 }
-if {![llength $track_x]} { verdict m7_tracks 0 "no M7 track grid in the database" }
+verdict m7_tracks [expr {[llength $track_x] > 0}] "[llength $track_x] M7 tracks across the die"
 
 # Union area of rectangles inside a window, by compressed coordinates
 proc covered_area {window rects} {
@@ -703,7 +623,8 @@ foreach shape $m7_shapes {
         }
     }
 }
-verdict m7_bands_empty [expr {![llength $intruders]}] "[llength $m7_shapes] shapes on M7, [llength $intruders] in a reserved band [first $intruders]"
+verdict m7_bands_empty [expr {![llength $intruders] && ![llength $undecoded]}] "$routed routed nets, [llength $m7_shapes] shapes on M7,\
+    [llength $intruders] in a reserved band [first $intruders]; [llength $undecoded] patches not decoded [first $undecoded]"
 
 # Scan chains
 # Every flop is a scan flop on one of the chains from scan_in[k] to scan_out[k]. Buffers and

@@ -1,4 +1,6 @@
-# Breaks utilization after the tree: a floorplan database with extra buffers that lift its starting figure to 58%
+# Breaks utilization: a floorplan database whose unplaced extra buffers lift the starting figure to 58%
+# Input: 2_floorplan.odb
+# Run: ODB=4_cts.odb FLOORPLAN_ODB=@
 
 read_db $::env(ODB_IN)
 set block [ord::get_db_block]

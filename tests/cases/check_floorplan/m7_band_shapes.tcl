@@ -1,4 +1,6 @@
 # Breaks m7_bands_empty: a new signal net puts an M7 patch into the second reserved band and an M6-M7 via into the third
+# Input: 3_place.odb
+# Run: ODB=@ FLOORPLAN_ODB=2_floorplan.odb
 
 read_db $::env(ODB_IN)
 set block [ord::get_db_block]

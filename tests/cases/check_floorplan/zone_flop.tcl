@@ -1,4 +1,6 @@
 # Breaks tlb_pin_zones: a flop clocked straight from the clk port is moved into the strip before pipe 0's first TLB
+# Input: 3_place.odb
+# Run: ODB=@
 
 read_db $::env(ODB_IN)
 set block [ord::get_db_block]

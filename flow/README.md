@@ -192,3 +192,54 @@ point beside an edit (DRT-1231), or leaves violations against old wires, those n
 runs again, at most four times.
 
 The runs are recorded in `runs/clock-tree.rst`, `runs/route.rst`, `runs/signoff-first.rst` and `runs/signoff.rst`.
+
+## Own checks on the layout
+
+`scripts/check_floorplan.tcl` holds a placed or routed database to the floorplan and scan intent that sign-off
+does not see. `make check-floorplan` runs it on `3_place.odb` in CI, and `make signoff` on `6_final.odb`. What
+sign-off judges itself is left to it: macros inside the die, apart and on the grid, legal placement and taps, and
+signal shapes and pins above M7 (the limits set M7 as the top routing layer). Each item prints PASS or FAIL, and
+the script exits with 1 if one failed or could not be measured.
+
+| Item | Fails on | Bad input |
+|---|---|---|
+| `utilization` | a starting utilization outside 53% +- 3, measured on a placed database itself and, after the tree, on the same run's floorplan database, which must have the same core and macros | `floorplan_overfull.tcl` |
+| `utilization_setting` | `CORE_UTILIZATION` other than 53 | `settings.tcl` |
+| `macro_kind` | a macro that is neither a TLB, tag nor data macro | `macro_renamed.tcl` |
+| `tlb_macros` | other than two TLB macros per pipe, each R0 with pins west, within 10 um of the west core edge and in its pipe's quarter | `macro_orientation.tcl` |
+| `tag_macro`, `data_macros` | a tag macro other than MY with pins east, or a data macro other than R0 with pins west | `macro_orientation.tcl` |
+| `macro_halos` | a standard cell within 2 um of a macro | `halo_cell.tcl` |
+| `tlb_pin_zones` | a cell of other logic within 8 um in front of a TLB pin face | `zone_flop.tcl` |
+| `pin_sides` | a port without a placed pin, or on another edge than the table of pins gives | `pin_moves.tcl` |
+| `pin_groups` | a west pin outside its pipe's quarter | `pin_moves.tcl` |
+| `routing_setting` | `MIN_ROUTING_LAYER` or `MAX_ROUTING_LAYER` outside M2 to M7 | `settings.tcl` |
+| `m7_tracks`, `m7_band_blockages` | no M7 track grid, or a band that M7 routing blockages do not cover in full | `no_m7_tracks.tcl`, `band_blockage_removed.tcl` |
+| `m7_bands_empty` | an M7 wire, via, patch, supply shape, pin or cell obstruction within spacing of a band, or a wire patch that cannot be decoded | `m7_band_shapes.tcl` |
+| `scan_flops` | a flop without scan | `plain_flop.tcl` |
+| `scan_chains` | a chain that forks, breaks, ends on another port or a synchroniser's first stage, or mixes clocks, and a scan flop on no chain | `chain_cut.tcl` |
+
+The bad inputs are in `tests/cases/check_floorplan`. Each one edits a database of the build and names in its
+first three lines the items it must fail, the database it edits and the settings of the check. `make
+check-floorplan-cases` runs the check on each unedited database, where those items must pass, and then on each
+edited one, where they must fail. It needs `2_floorplan.odb`, `3_place.odb` and `4_cts.odb` in `build/rbu`.
+
+## Pictures and margins
+
+`make pictures` draws `runs/layout_final.png` and `runs/layout_m7.png` from `6_final.odb` (`PICTURES_ODB`).
+Synthesis keeps the hierarchy in register names only, so a cell without one takes the unit of the nearest register
+or port in its fan-out, and failing that, of its driver. The clock tree is every buffer, inverter and clock gate
+reached from a clock port through the others, and repair buffers are known by the names that the repair steps give
+them (`place`, `hold`, `input`, `output`, `wire`, `load_slew`, `rebuffer`, `split`, `eco_hold`). The script fails if
+a cell is left without a class. The M7 picture shades the reserved bands from the track grid and draws every M7
+wire, via, pin and supply strap.
+
+`make margins` times `6_final.odb` (`MARGINS_ODB`) in both modes at SS, TT and FF, one session each, and writes the
+worst setup and hold slack of each path group in `scripts/margins.tcl` as a reStructuredText table in
+`build/margins/margins.rst`. A group without a timed path fails the target. Sign-off's per-corner extraction is
+used when its `report.json` names this database, and the worst slack of all paths must then agree with sign-off's
+within 0.05 ps. A report of another database fails the target. With `MARGINS_REPORT` set empty, the flow's
+extraction (`5_postroute.spef`) is used and nothing is compared. The kit's clock gate view is read
+with the condition of its falling clock arc removed, as sign-off reads it, because that condition disables the
+gate's rising arc when `scan_en` holds the gate open. `make check-margins-cases` shows both failures: a sign-off
+report of another database (`tests/cases/margins`), and the kit's own clock gate view, with which the registers
+that take the forwarding-cache read lose their clock in shift mode and that group finds no path.
