@@ -195,7 +195,8 @@ GOOD_MASK     0x04    RW      bits 3:0 good-color mask                          
 HEAP_BASE     0x08    RW      bits 17:0, address bits 59:42 of the heap window                  0
 FLUSH         0x0C    W       bit 0 flushes the TLBs, bit 1 the forwarding cache; reads 0
 STATUS        0x10    RO      bit 0 busy, bits 14:8 queue occupancy, bits 18:16 fills in use
-GOOD_MASK_B   0x14    \-      reserved, reads 0 and ignores writes
+GOOD_MASK_B   0x14    \-      revision A: reserved, reads 0 and ignores writes
+GOOD_MASK_B   0x14    RW      revision B: bits 3:0 second good-color mask                       0
 ============  ======  ======  ================================================================  =====
 
 STATUS.busy is 1 while a flush is pending or walking, including the walk after a core reset. The occupancy counts the
@@ -309,3 +310,34 @@ Scan
 In shift mode both clock ports carry the 100 MHz scan clock and ``scan_en`` is 1. Eight chains run from ``scan_in[k]``
 to ``scan_out[k]``, and the ``axi_clk`` flops form a chain of their own. Every SDFH scan flop has only an inverting
 output, so the data of a chain is inverted at every stage. In functional mode ``scan_en`` must be 0.
+
+Revision B
+----------
+
+Revision B makes GOOD_MASK_B a register of its own and lets the testers accept a color that is good under either
+mask. Everything above holds for revision B with the changes below.
+
+A color is good when it is nonzero and has no bit outside GOOD_MASK, or no bit outside GOOD_MASK_B. With GOOD_MASK =
+0b0010 and GOOD_MASK_B = 0b1100 the good colors are 0b0010, 0b0100, 0b1000 and 0b1100, while 0b0110 is not good. So
+``byp_kill[i]`` is 1 in cycle 1 exactly when the load is flagged, CTRL.enable is 1, the reference is not null and its
+color is good under neither mask, and row 5 of the verdict table uses the same rule.
+
+GOOD_MASK_B takes ``wdata[3:0]`` when ``wstrb[0]`` is 1 and ignores the other byte lanes. It reads back in bits 3:0,
+with bits 31:4 at 0. A write takes effect in the window that every register write has. The corrected reference
+carries GOOD_MASK only, never GOOD_MASK_B.
+
+======================================  =========================================================================
+Event                                   Outcome in revision B
+======================================  =========================================================================
+``rst_n``                               also clears GOOD_MASK_B, so only GOOD_MASK's colors are good until
+                                        GOOD_MASK_B is written again
+``axi_rst_n`` alone                     GOOD_MASK_B keeps its value; a write cut off by the reset may be lost
+GOOD_MASK_B write with entries queued   every queued entry keeps its result, and each writeback carries a
+                                        GOOD_MASK value as the corrected-reference rule says
+GOOD_MASK_B write with loads in flight  as the window of a register write says; the order is free inside it
+phase change                            tables, FLUSH, STATUS.busy read as 0, then GOOD_MASK, then GOOD_MASK_B,
+                                        each write after the previous B response
+======================================  =========================================================================
+
+Between the GOOD_MASK and GOOD_MASK_B writes of a phase change, loads are judged with the new GOOD_MASK and the old
+GOOD_MASK_B. The reasons for the rules are in the revision B section of ``doc/spec.rst``.

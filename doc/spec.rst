@@ -367,3 +367,90 @@ RTL freeze
 The RTL is frozen at ``REPLAY_DEPTH`` 41, as committed in ``rtl/`` and ``sim/`` at 665e0b4. The outline above is
 fixed from it. A later RTL change needs a reason from a report, a review finding or a failing test, and the commit
 that makes it names that reason. The GOOD_MASK_B change of the ECO provision is the one change planned after freeze.
+
+Revision B: GOOD_MASK_B
+-----------------------
+
+Revision B adds the runtime's generational mode as a functional ECO on the frozen design. A second 4-bit good-color
+mask, GOOD_MASK_B, sits at offset 0x14 beside GOOD_MASK, and the testers accept a reference whose color is good under
+either mask. Everything else in the unit is unchanged. The frozen sources in ``rtl/``, ``tb/``, ``model/`` and
+``sim/`` stay as they are, so ``make`` still rebuilds revision A. ``eco/rtl.patch`` and ``eco/tb.patch`` turn a copy of
+them into revision B (``make revb-src`` writes it to ``build/revb/src/``), and ``signoff/rbu_eco.toml`` signs that copy
+off against the same limits.
+
+Color rule
+~~~~~~~~~~
+
+A pipe judges the color ``c = value[63:60]`` of a flagged load with
+
+.. code-block:: text
+
+   color_good = (c != 0) && ((c & ~GOOD_MASK) == 0 || (c & ~GOOD_MASK_B) == 0)
+
+so a color is good when it is nonzero and lies inside one of the masks. A color that needs bits of both masks is not
+good. With GOOD_MASK = 0b0010 and GOOD_MASK_B = 0b1100, the colors 0b0010, 0b0100, 0b1000 and 0b1100 are good, and
+0b0110 or 0b1010 are not. The kill, the TLB read and every verdict row that names a good color take ``color_good``
+from this rule, and null references pass as before. GOOD_MASK_B resets to 0, under which no color is good, so after
+a reset revision B behaves exactly as revision A until software writes the register.
+
+Register and pipe copies
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+GOOD_MASK_B lives in ``rbu_regs`` in the ``clk`` domain, at word address 10'h005. It takes ``wdata[3:0]`` when byte
+strobe 0 is set, reads back in bits 3:0 and is cleared by the core reset, never by the AXI reset. Each pipe keeps its
+own copy, ``mask_b_copy``, loaded from ``copy_good_mask_b`` with the same ``copy_load`` enable as ``mask_copy``, so
+the four new flops of a pipe join the clock gate of its existing copies. The write is therefore in effect in every
+pipe when ``bvalid`` rises, and the window in which a load may see either value is the one that every register write
+has.
+
+In the netlist the change adds 4 register flops with their decode and read-back, 16 copy flops and a second 4-bit
+subset compare with an OR in each tester. The compare lies on the one-cycle path from the load-result register to
+``byp_kill``, whose budget of 631 ps is unchanged. The physical ECO must place these cells inside the pipe slices
+among the TLB macros, and the new flops join existing clock leaves and scan chains.
+
+Corrected reference
+~~~~~~~~~~~~~~~~~~~
+
+The writeback still carries GOOD_MASK, as ``wb_ref = {GOOD_MASK, HEAP_BASE, target[41:3], 3'b000}``. The core stores
+the corrected reference back, and it must stay good for the rest of the collector's current phase, which GOOD_MASK
+names. GOOD_MASK_B only widens what the testers accept on a load. It names no phase of its own and the runtime may
+clear it at any time, so a reference colored from it could turn bad without a phase change. Note that with
+GOOD_MASK = 0 every corrected reference has color 0, which no mask accepts, so the runtime keeps GOOD_MASK nonzero
+while CTRL.enable is 1, in revision B as in revision A.
+
+Phase change
+~~~~~~~~~~~~
+
+The mask-write rule of revision A extends to both masks. A runtime that changes phase updates its tables in memory,
+writes FLUSH, waits until STATUS.busy reads 0, and then writes GOOD_MASK followed by GOOD_MASK_B, each after the
+previous write's B response. The unit applies each write on its own, so between the two responses a load is judged
+with the new GOOD_MASK and the old GOOD_MASK_B. Every color accepted then is accepted by the old phase or by the new
+one, which is the same assurance that a single GOOD_MASK write gives inside its own window. GOOD_MASK goes first
+because the writebacks carry it, so the corrected references of the new phase leave as early as possible.
+
+Entries already queued
+~~~~~~~~~~~~~~~~~~~~~~
+
+An entry in the replay queue was judged when it was written, and a GOOD_MASK_B write does not judge it again. Each
+entry still gets exactly one result, a writeback or a late trap, and a writeback carries GOOD_MASK as the
+corrected-reference rule allows. For example, with GOOD_MASK = 0b0001 a load of color 0b0100 replays. If GOOD_MASK_B
+is written to 0b0100 while its entry waits, the entry is still written back, with color 0b0001, and a new load of
+color 0b0100 passes. A GOOD_MASK write with entries queued behaves as in revision A.
+
+Resets
+~~~~~~
+
+A core reset clears GOOD_MASK_B on the same edge as GOOD_MASK, and the pipes' ``mask_b_copy`` registers load 0 on that
+edge too, because ``copy_good_mask_b`` is forced to 0 while the reset is asserted. After a core reset the unit
+therefore accepts only GOOD_MASK's colors until software writes GOOD_MASK_B again, and a color that was good only
+under the old GOOD_MASK_B fails. An AXI reset alone leaves GOOD_MASK_B and its copies as they are. A GOOD_MASK_B write
+cut off by either reset may be lost, or land after a core reset, exactly as for the other registers. The minimum
+reset lengths do not change, because the new register and its copies clear in one ``clk`` edge.
+
+Verification
+~~~~~~~~~~~~
+
+The bench and the reference model of revision B come from ``eco/tb.patch``. The model judges colors with both masks
+and tracks GOOD_MASK_B like the other registers, and the bench draws good colors from either mask. A twelfth run,
+``masks``, works through every pair of mask values, the register's strobes, queued entries, the phase change and each
+reset with GOOD_MASK_B set. ``tb/plan.rst`` lists what each run checks and the mutant and coverage results.
