@@ -4,7 +4,8 @@ Design review
 The plan was worked through case by case before any design work, looking for faults that a concrete case can show.
 Each row gives the failing case, its severity, the fix now in ``doc/spec.rst`` and ``doc/interface.rst`` (or the reason
 for none), and the test or run that covers it. Runs are named as in ``tb/plan.rst``. R13 to R17 came from a second
-reading of the plan against the requirements.
+reading of the plan against the requirements, and B1 to B5 from the review of revision B (GOOD_MASK_B), which was
+given the requirements, the specification, the interface and the ECO plan.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +133,67 @@ reading of the plan against the requirements.
      - The phase change is specified: update the tables, flush, wait until STATUS.busy is 0, then write GOOD_MASK. A
        mask write with entries queued gives a writeback whose mask is one that the register held in that window.
      - bench run ``flush`` (mask write with entries queued, and the specified order)
+   * - B1
+     - GOOD_MASK_B is written from 0 to 3 while a read of 0x14 is issued. An AR handshake on the write's handshake
+       edge returns 0 and one on the next edge returns 3, but the interface gave no outcome for a read that meets a
+       write of the same register, in either revision.
+     - medium
+     - A row in "Where requests meet": the read returns a value that the register held between the ``axi_clk`` edge
+       before the AR handshake and the R handshake.
+     - bench runs ``axi`` and ``masks`` (every readback is held to the values of that window)
+   * - B2
+     - The revision B sign-off configuration named no final database, no frozen start and no goal, so the
+       equivalence and freeze that the plan relies on could not run.
+     - medium
+     - ``signoff/rbu_eco.toml`` gives revision B's files, a ``[frozen]`` table from the base's routed database and a
+       goal of at most 300 moved cells.
+     - sign-off of ``rbu_eco`` (equiv, rtl, frozen, goals)
+   * - B3
+     - With GOOD_MASK = 0b0001, GOOD_MASK_B = 0b0100 and CTRL.enable set, a core reset is applied. A load of color
+       0b0100 after ready is not killed, because CTRL and GOOD_MASK are cleared too, while the text said that such a
+       color fails.
+     - low
+     - The reset rule names CTRL, GOOD_MASK and GOOD_MASK_B together, and GOOD_MASK's colors alone are good only after
+       software has written CTRL and GOOD_MASK again.
+     - bench run ``masks`` (core reset alone with GOOD_MASK_B set, then 0b1000 replays again)
+   * - B4
+     - A runtime writes GOOD_MASK_B before GOOD_MASK in a phase change. The texts did not say whether that order is
+       legal, and "between the two responses" missed that a load inside the second write's own window may already
+       see its new value.
+     - low
+     - Either order is accepted, GOOD_MASK first is advised, and the mixed window runs from the first write's B
+       response to the second write's W handshake.
+     - bench run ``masks`` (phase change in both orders)
+   * - B5
+     - The ECO plan estimated two more gate levels on the kill path. The path from ``mask_b_copy`` gains four stages
+       (INV, OA22, NAND2, OA21) ahead of the base's inverter, and pipe 3's copy flops stand on the leaf of its
+       ``mask_copy``, 37 um from its tester, so pipe 3 loses about 87 ps of its 197 ps.
+     - low
+     - The plan in ``doc/spec.rst`` gives the measured stages and the slack of every pipe before and after. The
+       requirement that new flops join their register's leaf is kept, since the slack stays positive.
+     - ECO stage report (``byp_kill`` slack per pipe); sign-off of ``rbu_eco``
+
+The same review worked these cases through revision B and found no fault. Each stays covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Covered by
+   * - The ECO's gates against the color rule for all 16 colors and every pair of masks, including color 0, masks
+       0 and 0xF, and colors that need bits of both masks
+     - bench run ``masks`` (all 256 mask pairs in every pipe); equivalence of the ECO database with the revision B
+       RTL in sign-off of ``rbu_eco``
+   * - A GOOD_MASK_B write in mid-traffic: all four pipes' copies load on one edge from the shared clock gate, and
+       the kill, TLB read and cycle-1 rows take one ``color_good``
+     - bench runs ``masks``, ``axi`` and ``random``
+   * - Core reset at the write's apply edge, at the copy edge and between them, and the AXI reset alone
+     - bench run ``masks`` (a core reset in each cycle of a GOOD_MASK_B write, and the AXI reset alone)
+   * - Queued entries, a walking flush and the writeback's mask
+     - bench run ``masks`` (queued-entries case); run ``flush``
+   * - New flops on a gated and an ungated leaf, the scan chains' new lengths and inversions
+     - ECO stage report; scan shift on revision B's final database; sign-off of ``rbu_eco`` (clocks, slack in
+       both modes)
+   * - Moved instances and the TLB pin strips
+     - ECO stage report (moved, strips); sign-off of ``rbu_eco`` (frozen, goals)

@@ -260,6 +260,9 @@ own verdicts
 two replayed loads with one tag        cannot happen under the ROB tag rule
 a GOOD_MASK write against queued       the writeback carries a value that the register held between the verdict
 entries                                and the handshake
+a register read against a write of     the read returns a value that the register held between the ``axi_clk``
+the same register                      edge before the AR handshake and the R handshake, so the old or the new
+                                       value while the two handshakes are within one cycle of each other
 =====================================  ==========================================================================
 
 Resets
@@ -329,15 +332,17 @@ carries GOOD_MASK only, never GOOD_MASK_B.
 ======================================  =========================================================================
 Event                                   Outcome in revision B
 ======================================  =========================================================================
-``rst_n``                               also clears GOOD_MASK_B, so only GOOD_MASK's colors are good until
+``rst_n``                               clears CTRL, GOOD_MASK and GOOD_MASK_B together; after software writes
+                                        CTRL and GOOD_MASK again, only GOOD_MASK's colors are good until
                                         GOOD_MASK_B is written again
 ``axi_rst_n`` alone                     GOOD_MASK_B keeps its value; a write cut off by the reset may be lost
 GOOD_MASK_B write with entries queued   every queued entry keeps its result, and each writeback carries a
                                         GOOD_MASK value as the corrected-reference rule says
 GOOD_MASK_B write with loads in flight  as the window of a register write says; the order is free inside it
-phase change                            tables, FLUSH, STATUS.busy read as 0, then GOOD_MASK, then GOOD_MASK_B,
-                                        each write after the previous B response
+phase change                            tables, FLUSH, STATUS.busy read as 0, then both masks, each write
+                                        after the previous B response; either order is accepted, and GOOD_MASK
+                                        first is the advised one
 ======================================  =========================================================================
 
-Between the GOOD_MASK and GOOD_MASK_B writes of a phase change, loads are judged with the new GOOD_MASK and the old
-GOOD_MASK_B. The reasons for the rules are in the revision B section of ``doc/spec.rst``.
+From the B response of the first mask write to the W handshake of the second, loads are judged with the first mask
+new and the second old. Inside each write's own window a load may already see its new value. The reasons for the rules are in the revision B section of ``doc/spec.rst``.

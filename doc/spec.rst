@@ -238,6 +238,17 @@ Full scan uses eight chains of SDFH flops, stitched by placement, with the ``axi
 and no chain ending on a synchronizer's first stage. Clock gates are ICGs inferred by Yosys ``clockgate``, and their
 test enable is tied to ``scan_en`` after synthesis.
 
+The SDC files in ``constraints/`` count every port budget from the mean clock arrival at the registers, which the
+sign-off helper finds on the built tree. Chip integration gets one SDC per mode with that reference resolved.
+``make views`` reads ``constraints/rbu.func.sdc`` or ``rbu.shift.sdc`` on the final database (``6_final.odb``) with its
+extraction loaded at SS, TT and FF together, so that the helper picks the register nearest the mean arrival at all
+three corners, and ``write_sdc`` then writes the constraints out with that register's clock pin as the
+``-reference_pin`` of every port delay. The result holds plain SDC commands only, one port to a line, and is checked
+in a fresh OpenSTA session without the helper: every endpoint must be constrained, every data port must have its
+delay, and the worst setup slack at SS and hold slack at FF must equal those of the session that wrote it. The
+reference register moves with every layout, so the hand-off SDC is written again with the other views and never
+edited by hand.
+
 Floorplan
 ---------
 
@@ -422,11 +433,12 @@ Phase change
 ~~~~~~~~~~~~
 
 The mask-write rule of revision A extends to both masks. A runtime that changes phase updates its tables in memory,
-writes FLUSH, waits until STATUS.busy reads 0, and then writes GOOD_MASK followed by GOOD_MASK_B, each after the
-previous write's B response. The unit applies each write on its own, so between the two responses a load is judged
-with the new GOOD_MASK and the old GOOD_MASK_B. Every color accepted then is accepted by the old phase or by the new
-one, which is the same assurance that a single GOOD_MASK write gives inside its own window. GOOD_MASK goes first
-because the writebacks carry it, so the corrected references of the new phase leave as early as possible.
+writes FLUSH, waits until STATUS.busy reads 0, and then writes both masks, each after the previous write's B
+response. The unit applies each write on its own, so from the first write's B response to the second write's W
+handshake a load is judged with one mask new and the other old. Every color accepted then is accepted by the old
+phase or by the new one, which is the same assurance that a single GOOD_MASK write gives inside its own window.
+Either order is accepted. We advise GOOD_MASK first, because the writebacks carry it, so the corrected references of
+the new phase leave as early as possible.
 
 Entries already queued
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -441,9 +453,10 @@ Resets
 ~~~~~~
 
 A core reset clears GOOD_MASK_B on the same edge as GOOD_MASK, and the pipes' ``mask_b_copy`` registers load 0 on that
-edge too, because ``copy_good_mask_b`` is forced to 0 while the reset is asserted. After a core reset the unit
-therefore accepts only GOOD_MASK's colors until software writes GOOD_MASK_B again, and a color that was good only
-under the old GOOD_MASK_B fails. An AXI reset alone leaves GOOD_MASK_B and its copies as they are. A GOOD_MASK_B write
+edge too, because ``copy_good_mask_b`` is forced to 0 while the reset is asserted. A core reset clears CTRL and
+GOOD_MASK as well, so until software writes them again no load is killed or judged. After it has written CTRL and
+GOOD_MASK, only GOOD_MASK's colors are good until it writes GOOD_MASK_B again, and a color that was good only under
+the old GOOD_MASK_B then fails. An AXI reset alone leaves GOOD_MASK_B and its copies as they are. A GOOD_MASK_B write
 cut off by either reset may be lost, or land after a core reset, exactly as for the other registers. The minimum
 reset lengths do not change, because the new register and its copies clear in one ``clk`` edge.
 

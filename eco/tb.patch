@@ -334,7 +334,7 @@ diff -ruN a/tb/rbu_tb.sv b/tb/rbu_tb.sv
          0: axi_write(REG_GOOD_MASK, 32'($urandom % 16));
          1: axi_write(REG_FLUSH, 32'($urandom % 4));
          2: read_status(data);
-@@ -3132,12 +3141,194 @@
+@@ -3132,12 +3141,201 @@
            memory.set_page(reloc_pages[$urandom % 8], page($urandom % 4, $urandom % 2));
            memory.set_forward(warm_objects[$urandom % 256], relocated_to(39'({$urandom, $urandom})));
          end
@@ -523,13 +523,20 @@ diff -ruN a/tb/rbu_tb.sv b/tb/rbu_tb.sv
 +    set_profile("mixed");
 +    traffic_on = 1;
 +    step(800);
++
++    // the other order of a phase change, GOOD_MASK_B first
++    axi_write(REG_FLUSH, 32'd3);
++    wait_flush_done();
++    axi_write(REG_GOOD_MASK_B, 32'h5);
++    axi_write(REG_GOOD_MASK, 32'ha);
++    step(600);
 +    traffic_on = 0;
 +  endtask
 +
    // ---------------------------------------------------------------------------
    // Start
    // ---------------------------------------------------------------------------
-@@ -3191,6 +3382,7 @@
+@@ -3191,6 +3389,7 @@
        "axi": test_axi();
        "rob": test_rob();
        "random": test_random();
