@@ -1,0 +1,266 @@
+Integration notes for rbu
+=========================
+
+``rbu`` is the read-barrier load unit of one core. It sits beside the core's four load pipes, tests every loaded
+reference in the cycle after it arrives, kills the speculative bypass of a stale one and writes the corrected
+reference back to the ROB later. It is a flat ASAP7 hard block of about 48,000 cells and 11 SRAM macros, clocked at
+900 MHz, and the chip places one copy in each of its 64 cores. The behaviour at the pins is specified in
+``doc/interface.rst`` and the design in ``doc/spec.rst``.
+
+Figures marked ``signoff-d41`` come from the sign-off run recorded in ``runs/signoff.rst``. Figures marked ``views-a``
+come from ``make views`` and ``make views-check`` on the final database of revision A, whose timing is the same as
+``signoff-d41`` (worst setup +7.95 ps at SS, worst hold +3.72 ps at FF).
+
+Revisions
+---------
+
+The block ships in two revisions with the same outline, pins, macros and clock tree. The top cell is ``rbu`` in
+both, so a revision is chosen by the files that the chip reads.
+
+========  ===================================================================  ========================
+Revision  Function                                                             Build folder
+========  ===================================================================  ========================
+A         the base design, one good-color mask (GOOD_MASK at offset 0x04)      ``build/rbu``
+B         adds GOOD_MASK_B at offset 0x14, and a color good under either       ``build/revb``
+          mask passes the tester. Applied as a functional ECO on A's routed
+          database
+========  ===================================================================  ========================
+
+In revision A the offset 0x14 is reserved, reads 0 and ignores writes. GOOD_MASK_B resets to 0, under which no color
+is good, so revision B behaves exactly as revision A until software writes it. ``doc/spec.rst`` gives the color rule
+and the order in which the runtime writes the two masks.
+
+Outline and pins
+----------------
+
+The die is 102.816 x 205.2 um with its origin at the lower left corner. Signal pins are 0.024 um wide and 0.24 um
+deep, on M4 at the west and east edges and on M5 at the north and south edges. The load pipes face west, the fill
+port east toward the L2 interface, the writeback port north and the AXI4-Lite slave south.
+
+=========  =====  ========================================================  =========================
+Edge       Layer  Ports                                                     Position (um)
+=========  =====  ========================================================  =========================
+west       M4     pipe 0: ``ld_valid[0]``, ``ld_value[63:0]``,              y 154.4 to 203.1
+                  ``ld_ref[0]``, ``ld_tag[7:0]``, ``byp_kill[0]``,
+                  ``vd_replay[0]``, ``vd_trap[0]``, ``vd_tag[7:0]``
+west       M4     pipe 1, the same signals                                  y 103.6 to 152.4
+west       M4     pipe 2                                                    y 52.9 to 101.6
+west       M4     pipe 3                                                    y 2.1 to 50.8
+east       M4     ``fill_rsp_data[127:0]``, ``fill_rsp_valid``              y 11.2 to 147.2
+east       M4     ``fill_req_addr[41:0]``, ``fill_req_ready``,              y 148.3 to 194.0
+                  ``fill_req_valid``
+north      M5     ``wb_valid``, ``wb_ready``, ``wb_ref[63:0]``,             x 59.3 to 87.7
+                  ``wb_tag[7:0]``
+south      M5     ``scan_in[7:0]``, ``scan_en``, ``scan_out[7:0]``          x 8.8 to 25.6
+south      M5     ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``            x 26.6 to 28.1
+south      M5     ``s_axi_*``                                               x 28.6 to 50.0
+=========  =====  ========================================================  =========================
+
+Within a pipe's group the pins run from north to south in the order of the table, with the buses from their highest
+bit down. The exact position of every pin is in the abstract, ``views/rbu/rbu.lef``.
+
+Reserved M7 tracks
+------------------
+
+The core's L2 buses run north to south over the block on M7. The block leaves a third of the M7 tracks to them, as
+nine bands of 64 tracks, one every 192 tracks, which makes 576 of the 1,607 tracks across the die. The M7 tracks
+have a 0.064 um pitch and the first lies 0.016 um from the die's west edge, so track *n* is at x = 0.016 + 0.064 *n*
+um, and band *k* holds tracks 192 *k* to 192 *k* + 63.
+
+====  ===========  ==================================  ===========================================
+Band  Tracks       Track centres, x (um)               Left open in the abstract, x (um)
+====  ===========  ==================================  ===========================================
+0     0 to 63      0.016 to 4.048                      0 to 4.136
+1     192 to 255   12.304 to 16.336                    12.216 to 16.424
+2     384 to 447   24.592 to 28.624                    24.504 to 28.712
+3     576 to 639   36.880 to 40.912                    36.792 to 41.000
+4     768 to 831   49.168 to 53.200                    49.080 to 53.288
+5     960 to 1023  61.456 to 65.488                    61.368 to 65.576
+6     1152 to      73.744 to 77.776                    73.656 to 77.864
+      1215
+7     1344 to      86.032 to 90.064                    85.944 to 90.152
+      1407
+8     1536 to      98.320 to 102.352                   98.232 to 102.440
+      1599
+====  ===========  ==================================  ===========================================
+
+The block has no shape of any kind in a band (``check_m7_bands.py`` on the GDS, ``signoff-d41``). The abstract
+blocks M7 everywhere else, and its obstruction stops 0.088 um outside the outermost track of each band, which is half
+a minimum wire and the 0.072 um spacing that the technology LEF asks next to a wide shape. So a minimum-width bus wire
+can use every reserved track, the outermost ones included. Every M7 shape of the block's GDS lies under that
+obstruction (``views-a``). M1 to M6 are blocked over the whole outline, and M8 and M9 are free.
+
+Clocks
+------
+
+The block has two clocks, and both are balanced inside it.
+
+============  ========  =========================================================================
+Clock         Period    Source
+============  ========  =========================================================================
+``clk``       1.111 ns  the core clock, 900 MHz
+``axi_clk``   2.222 ns  divided from ``clk`` outside the block and synchronous to it
+============  ========  =========================================================================
+
+The two must reach the block's pins edge-aligned, with every rising edge of ``axi_clk`` on a rising edge of ``clk``
+and both waveforms starting at 0 in the constraints. Paths between the two domains (register writes from the AXI slave
+and the register read-back) are timed inside the block on that assumption, and any skew that the chip leaves between
+the two pins comes off their slack. Inside the block ``axi_clk`` is balanced to ``clk``'s mean arrival within half a
+buffer.
+
+The insertion delay runs from the clock pin to the register clock pins. The table gives the earliest and latest
+register from the timing models (``views-a``, rising edge) and the mean over ``clk``'s registers (``signoff-d41``).
+
+======  =====================  =====================  ======================
+Corner  ``clk`` min to max     ``axi_clk`` min to     ``clk`` mean
+                               max
+======  =====================  =====================  ======================
+SS      282 to 409 ps          379 to 399 ps          383 ps
+TT      217 to 313 ps          283 to 296 ps          285 ps
+FF      179 to 263 ps          228 to 238 ps          229 ps
+======  =====================  =====================  ======================
+
+Every port budget of the specification counts from the mean clock arrival at the block's registers, not from the
+clock pin. The registers that drive or capture the ports lie within 50.7 ps of that mean at SS (``signoff-d41``,
+limit 5% of the period). For the budgets to hold, the chip's registers that talk to the block must be clocked at the
+block's mean arrival, so the chip tree has to treat ``clk`` and ``axi_clk`` of each copy as sinks with an insertion
+delay equal to the mean above (383 ps at SS) and balance its own sinks against that. The spread from 282 to 409 ps is
+inside the block and is already counted in its timing.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each passes a two-flop synchronizer in its own clock domain, so both
+assertion and release take effect two edges after the pin changes. The pin is timed to the synchronizer's first
+stage within one ``clk`` period, clock latency aside, and has no hold check, so the chip needs no timing on it beyond
+a clean glitch-free edge.
+
+==============  =====================  ==========================================================================
+Reset           Minimum low time       After release
+==============  =====================  ==========================================================================
+``rst_n``       4 ``clk`` cycles       the unit clears both macro structures in a 256-cycle walk. A flagged load
+                                       whose cycle 0 begins at or after the 260th rising edge of ``clk`` after
+                                       ``rst_n`` rises is judged normally. Loads before the 256th edge get trap,
+                                       and between the two either can happen. STATUS.busy reads 1 until then
+``axi_rst_n``   4 ``axi_clk`` cycles   the AXI slave takes transfers again once it no longer sees its own reset
+                                       or the core's
+==============  =====================  ==========================================================================
+
+The two resets may overlap in any way and end in any order. The ROB and the fill partner must be reset with
+``rst_n``, since the unit discards every replay and every outstanding fill on a core reset.
+
+Scan
+----
+
+The block has full scan with eight chains. In shift mode both clock pins carry the same 100 MHz scan clock and
+``scan_en`` is 1, which also holds every clock gate open. ``scan_en`` must be 0 in functional mode.
+
+=======  ==========================  ==============  ============
+Chains   Ports                       Clock           Flops
+=======  ==========================  ==============  ============
+0 to 6   ``scan_in[k]`` to           ``clk``         841 or 842
+         ``scan_out[k]``
+7        ``scan_in[7]`` to           ``axi_clk``     60
+         ``scan_out[7]``
+=======  ==========================  ==============  ============
+
+The chains hold 5,952 flops, and the longest has 842 (``signoff-d41``, where ``make scan-shift`` shifted a pattern
+through every chain in 1,748 cycles). Every scan flop is an SDFH with an inverting output, so the data is inverted at
+every stage. The specification's shift budgets are 3 ns each way at every data and scan port, counted from the mean
+clock arrival as in functional mode.
+
+Power
+-----
+
+The block's supply pins are the VDD and VSS straps on M7, one of each in every gap between two bands, 0.544 um wide
+and running from y 1.071 to 204.129 um.
+
+======  ======  ===============================================
+Net     Straps  Left edge, x (um)
+======  ======  ===============================================
+VSS     8       5.324 + 12.288 *k*, *k* = 0 to 7
+VDD     8       9.868 + 12.288 *k*, *k* = 0 to 7
+======  ======  ===============================================
+
+Below them the block has M1 and M2 rails, vertical M5 straps (0.12 um every 5.4 um) and horizontal M6 straps (0.288 um
+every 5.4 um), and a grid of its own over each macro. The chip's grid is meant to join the block with horizontal
+straps on M8 that cross the M7 straps and drop V7 vias onto them. Its supply vias stay out of the bands, which belong
+to the L2 buses. Note that the platform gives M8 and M9 no resistance, so a drop analysis at the chip level needs
+values of its own for them.
+
+The workload run draws 68.2 mW at TT, 58.2 mW of it in the macros, whose power rests on the specification's
+assumption of 1.5 mW for each 64x28 macro and 6 mW for each 256x128 macro, so the figure is an estimate
+(``signoff-d41``). With the block fed at its M7 straps, the static drop is 2.27% on VDD (15.9 mV at 0.7 V) and 1.99%
+on VSS, against the specification's 3% per rail (``signoff-d41``). The drops of the levels add, so the chip's grid
+must deliver the supply to the M7 straps within what the chip's own budget leaves after these figures.
+
+Views
+-----
+
+``make views`` writes every view of revision A into ``build/rbu/views/`` from the final database
+(``6_final.odb``), its GDS and the router's extraction (``5_postroute.spef``). ``make views-revb`` does the same for
+revision B into ``build/revb/views/``, from that build's own database and ``5_eco.spef``, and runs the check below on
+it. The abstract and the timing models of revision A are also committed in ``views/rbu/`` (``make views-save``).
+
+=====================  ==========================================================================================
+File                   Contents
+=====================  ==========================================================================================
+``rbu.gds``            the layout. The SRAM macros are empty cells, since the kit has no layout for them
+``rbu.lef``            abstract with the pins and supply straps, and M1 to M7 blocked except the nine bands on M7
+``rbu_ss.lib``,        timing models of the functional mode at SS, TT and FF, each written with that corner alone
+``rbu_tt.lib``,        loaded. Setup and hold arcs at the inputs, clock-to-output arcs at the late arrival,
+``rbu_ff.lib``         insertion delay of both clocks
+``rbu_*_early.lib``    the same with clock-to-output at the early arrival, for hold at the chip level
+``rbu.v``              netlist without supply pins, fillers and taps left out
+``rbu.pg.v``           netlist with supply pins and every cell, for LVS
+``rbu.spef``           extraction of the final layout. ``rbu_ss.spef``, ``rbu_tt.spef`` and ``rbu_ff.spef``
+                       link to it, because the platform has one RC set and sign-off uses it at every corner
+``rbu.func.sdc``,      the block's constraints per mode, with the register of the mean clock arrival written out as
+``rbu.shift.sdc``      the ``-reference_pin`` of every port delay (``u_backend.u_queue.object[0][605]$_DFFE_PP_/CLK``
+                       for ``clk`` and ``u_axi_slave.write_data[1]$_DFFE_PP_/CLK`` for ``axi_clk`` in revision A)
+=====================  ==========================================================================================
+
+Each model takes the chip's clock edge at its clock pin as ideal, with no slew, and holds no driving cell for the
+ports. The hand-off SDC files time the block flat with ``rbu.v`` and ``rbu.spef``. Each is read back in a fresh
+OpenSTA session with no sign-off helper and must constrain every endpoint and reproduce the worst slack of the
+session that wrote it (+7.95 ps setup at SS and +3.72 ps hold at FF in ``func``, ``views-a``).
+
+``make views-check`` times the block through the models, in a wrapper that holds one instance, and through its own
+netlist and extraction, with every port delay at 0 against its clock. It compares setup through the late model and
+hold through the early one, for a rising and a falling edge at every port, and the insertion delay of both clocks, at
+SS and FF. It fails when any figure differs by more than 5 ps, when a port is timed on one side only, or when nothing
+could be compared. ``make views-cases`` runs each check of the views on a bad input in ``tests/cases/views/`` and
+fails unless each check fails there with its own message.
+
+=========  =================================  ============================
+Corner     Largest difference, model minus    Ports
+           netlist (``views-a``)
+=========  =================================  ============================
+SS         +3.9 ps (setup at the inputs)      714 port bits, every group
+FF         +1.7 ps (setup at the inputs)
+=========  =================================  ============================
+
+Known limits
+------------
+
+- The SRAM macros have a typical view only. Sign-off and the views derate them by 10% at every corner, and every
+  figure through a macro is an estimate.
+- The models carry no on-chip variation on their input arcs, because ``write_timing_model`` sets the derates aside
+  while it writes them. With the specification's 5% OCV applied on both sides (``make views-check-ocv``), the
+  outputs still agree within 0.6 ps, but the models are optimistic at the inputs by up to 37.6 ps at SS and 21.0 ps
+  at FF, in setup and in hold, and their insertion delay takes no derate (``views-a``). The chip must either keep that
+  margin on paths into the block or time the block flat with the hand-off SDC, netlist and extraction.
+- The model arcs are scalars, so they do not follow the slew at an input or at the clock pins. With the
+  specification's BUFx4 driving each input, the models are up to 3.9 ps optimistic in setup and 3.3 ps pessimistic
+  in hold (``views-a``).
+- The models are of the functional mode only. ``scan_en`` is held at 0 there and has no arc, so the chip treats it
+  as a static signal in functional timing. Shift timing uses ``rbu.shift.sdc`` with the netlist.
+- OpenSTA's view of the kit's clock gate passes no rising edge while its SE input is held at 1, which leaves every
+  gated register untimed in shift mode. The views' own checks read a run-time copy of the sequential Liberty with that
+  condition removed, as sign-off does, and a chip run in OpenSTA needs the same.
+- The kit has no antenna rules, so antennas are not checked, and the abstract carries no antenna figures for the
+  pins.
+- The block has no DRC violation and no router violation. The deck's 20,823 markers of stock rules are not judged,
+  as for any stock block (``signoff-d41``). The fakeram macros have no layout, so DRC and LVS treat them as black
+  boxes.
+- ``signoff/pending`` is empty, so nothing is open in the block's sign-off (``signoff-d41``).
