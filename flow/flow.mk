@@ -308,6 +308,7 @@ SIGNOFF_ARGS   ?=
 signoff: $(BLOCK_BUILD)/final.gds
 	@mkdir -p $(FLOW_LOGS)
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_LOGS)/signoff.log || status=1; \
 	ODB=$(BLOCK_BUILD)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW_LOGS)/check_floorplan.log || status=1; \

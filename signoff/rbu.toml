@@ -113,3 +113,13 @@ names = [
     "s_axi_wstrb[3]",
 ]
 reason = "fill responses use bits 41:0 only, registers are decoded on address bits 11:2, and no writable register has bits above 17, so byte lane 3 and data bits 31:18 are never stored"
+
+# Hand-off views: the committed abstract and timing models must equal the ones that make views
+# builds from this layout
+[[rebuilt]]
+committed = "views/rbu/rbu.lef"
+built = "build/rbu/views/rbu.lef"
+
+[[rebuilt]]
+committed = "views/rbu/rbu_*.lib"
+built = "build/rbu/views/rbu_*.lib"
