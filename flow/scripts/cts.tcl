@@ -35,31 +35,16 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_$primary_vt/H
 set detached [detach_macro_clocks]
 puts "cts: [expr {[llength $detached] / 2}] SRAM clock pins detached"
 
-# Clock gates by region
-lassign [clone_gates_by_region $::env(FLOW_CTS_CLUSTER_SIZE) $::env(FLOW_CTS_CLUSTER_DIAMETER)] gates clones
-puts "cts: $gates clock gates, $clones copies added"
-detailed_placement
-
-# One tree for each clock port, in LVT BUFx12, whose sinks are the free flops
-# and the gates alike. Left to itself, the tree builder gives the gates a tree
-# of their own, balanced by estimate with delay buffers, which diverges from
-# the free flops' tree at the port. Short paths between neighbouring flops
-# then carried the derate of almost the whole tree. Only the port nets are
-# listed, so the gate outputs stay unbuffered. Leaves take at most 16 sinks,
-# so that each keeps room for the four flops of the later ECO.
+# Both trees in LVT BUFx12. Leaves take at most 16 sinks, so that each keeps
+# room for the four flops of the later ECO.
 set clock_buffer $::env(FLOW_CLOCK_BUFFER)
-set clock_nets {}
-foreach port {clk axi_clk} { lappend clock_nets [[[$block findBTerm $port] getNet] getName] }
 set start [clock seconds]
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -sink_clustering_size $::env(FLOW_CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(FLOW_CTS_CLUSTER_DIAMETER) \
-  -no_insertion_delay -clk_nets $clock_nets -apply_ndr none
+  -apply_ndr none
 puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
 set_propagated_clock [all_clocks]
-lassign [buffer_branch_sinks $clock_buffer] leaves sinks
-puts "cts: $leaves leaf buffers added for $sinks sinks on branch nets"
-estimate_parasitics -placement
 
 # leaf buffers that legalisation put far from their sinks
 detailed_placement
@@ -69,25 +54,21 @@ foreach line [pull_leaves_to_sinks $::env(FLOW_LEAF_REACH_UM)] { puts "cts: leaf
 repair_clock_nets
 estimate_parasitics -placement
 
-# SRAM clock pins on leaves of the register tree
-foreach entry [hang_macro_clocks $detached $clock_buffer] {
-  lassign $entry macro parent leaf distance
-  puts "cts: $macro clocked from $parent, beside leaf $leaf ($distance um away)"
-}
-estimate_parasitics -placement
-
 # A spread register can leave a leaf whose clock pins read 60 ps at TT once
 # routed, where placement parasitics gave about the same figure at SS. Such
-# leaves are halved until none is over the split target at SS. The SRAM
-# buffers load the nets they hang on, so they come first. Legalisation moves
-# the leaves a little afterwards, so the split aims 3 ps under the check.
-set split_target [expr {$::env(FLOW_CLOCK_SPLIT_PS) - 3.0}]
-for {set round 0} {$round < 6} {incr round} {
-  set split [split_slow_leaves $split_target]
+# leaves are halved until none is over the split target at SS.
+for {set round 0} {$round < 3} {incr round} {
+  set split [split_slow_leaves $::env(FLOW_CLOCK_SPLIT_PS)]
   if {$split eq {}} { break }
   foreach line $split { puts "cts: leaf split: $line" }
   detailed_placement
   estimate_parasitics -placement
+}
+
+# SRAM clock pins on leaves of the register tree
+foreach entry [hang_macro_clocks $detached $clock_buffer] {
+  lassign $entry macro parent leaf distance
+  puts "cts: $macro clocked from $parent, beside leaf $leaf ($distance um away)"
 }
 
 # The hold buffers of the TLB inputs go into the strips in front of the pin faces.
@@ -129,14 +110,6 @@ set tree_lines [list \
   [format "4_cts clock_mean_ps clk ss %.1f ff %.1f" [mean_clock_arrival clk ss] [mean_clock_arrival clk ff]] \
   [format "4_cts clock_mean_ps axi_clk ss %.1f ff %.1f" [mean_clock_arrival axi_clk ss] [mean_clock_arrival axi_clk ff]] \
   "4_cts axi_clk_balance_buffers $balance_buffers"]
-foreach corner {ss ff} {
-  set line "4_cts clock_arrival_ps clk $corner"
-  dict for {kind figures} [arrival_spread clk $corner] {
-    lassign $figures low mean high count
-    append line [format " %s %d min %.1f mean %.1f max %.1f" $kind $count $low $mean $high]
-  }
-  lappend tree_lines $line
-}
 set before [corner_lines 4_cts_tree func]
 report_clock_skew -scenes ss -digits 1 > $reports/4_cts.skew.txt
 report_clock_skew -scenes ff -digits 1 >> $reports/4_cts.skew.txt

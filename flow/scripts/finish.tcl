@@ -3,7 +3,10 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
 
-read_db $results/5_postroute.odb
+# FLOW_FINISH_INPUT names another stage's database, such as the ECO's
+set input 5_postroute
+if {[info exists ::env(FLOW_FINISH_INPUT)]} { set input $::env(FLOW_FINISH_INPUT) }
+read_db $results/$input.odb
 
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires above them.
