@@ -1,6 +1,9 @@
 Clock trees and repair after them
 =================================
 
+The tree described here is the one of the first signed-off layout (``signoff-d41``). It was rebuilt with its clock
+gates cloned by region and one tree for gated and free sinks, as ``clock-tree-rebuild.rst`` records.
+
 The ``cts`` stage (``make cts``, ``flow/scripts/cts.tcl``) builds both trees on the placed database, hangs the SRAM
 clock pins on the register tree, delays the ``axi_clk`` root to the mean arrival of ``clk``, reads the constraints
 again so that the port budgets count from the tree, and repairs setup and then hold. Timing is at SS for setup and
