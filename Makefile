@@ -59,3 +59,15 @@ include flow/flow.mk
 
 # the project's own simulation checks: scan shift and four-state reset
 include scripts/checks.mk
+
+# revision B (GOOD_MASK_B) sources and function sign-off
+include eco/revb.mk
+
+# revision B: resynthesis and the physical ECO
+include eco/eco.mk
+
+# hand-off views: GDS, abstract, Liberty, netlists, SPEF and SDC
+include flow/views.mk
+
+# layout pictures, margins per path group, and the bad inputs of the floorplan check
+include scripts/records.mk

@@ -15,10 +15,11 @@ scan-shift:
 	  scripts/scan_shift.sh 2>&1 | tee $(SCAN_DIR)/scan_shift.log
 
 # four-state reset on the RTL; XCHECK_BREAK=1 runs a copy with the bvalid reset removed
-XCHECK_DIR   ?= $(BUILD)/xcheck
-XCHECK_BREAK ?=
+XCHECK_DIR    ?= $(BUILD)/xcheck
+XCHECK_BREAK  ?=
+XCHECK_DESIGN ?= design.json
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR) && set -o pipefail && \
-	  XCHECK_DIR=$(XCHECK_DIR) XCHECK_BREAK=$(XCHECK_BREAK) PYTHON=$(PYTHON) \
+	  XCHECK_DIR=$(XCHECK_DIR) XCHECK_BREAK=$(XCHECK_BREAK) XCHECK_DESIGN=$(XCHECK_DESIGN) PYTHON=$(PYTHON) \
 	  scripts/xcheck.sh 2>&1 | tee $(XCHECK_DIR)/xcheck.log

@@ -21,6 +21,7 @@ step() {
 }
 
 step bench make bench
+step revb-bench make revb-bench
 step mutants make mutants
 step coverage make coverage
 step flow make ci-flow

@@ -19,15 +19,16 @@ done
 mkdir -p "$out" || fail "cannot create $out"
 rm -rf "$out"/rtl "$out"/sim.vvp "$out"/sim.log
 
-files=$("$python" -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read the file list of design.json"
-[ -n "$files" ] || fail "design.json lists no files"
+design=${XCHECK_DESIGN:-design.json}
+files=$("$python" -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || fail "cannot read the file list of $design"
+[ -n "$files" ] || fail "$design lists no files"
 for file in $files; do
     [ -f "$file" ] || fail "missing $file"
 done
 
 # A broken copy on purpose: s_axi_bvalid loses its reset.
-label="RTL"
+label="RTL of $design"
 if [ -n "$xcheck_break" ]; then
     mkdir -p "$out"/rtl
     copied=""

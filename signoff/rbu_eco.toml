@@ -126,3 +126,12 @@ names = [
     "s_axi_wstrb[3]",
 ]
 reason = "fill responses use bits 41:0 only, registers are decoded on address bits 11:2, and no writable register has bits above 17, so byte lane 3 and data bits 31:18 are never stored"
+
+# Hand-off views of revision B
+[[rebuilt]]
+committed = "views/revb/rbu.lef"
+built = "build/revb/views/rbu.lef"
+
+[[rebuilt]]
+committed = "views/revb/rbu_*.lib"
+built = "build/revb/views/rbu_*.lib"
