@@ -19,10 +19,10 @@ ci-clone-2,2026-12-25,665e0b4,place,6.8,0.0,,,,44381,,,.ci/run in a fresh clone 
 place-d41-final,2026-12-25,9765f01,place,36.0,0.0,-11.8,,,43580,5890.0,53.3,frozen RTL at depth 41 with all 92 pipe copy flops; ideal clocks
 cts-d41-final,2026-12-25,9765f01,cts,1.8,0.0,4.6,,,47610,6474.7,56.2,6 clock leaves split; 153 cells moved out of the TLB strips; shift FF hold +1.4
 route-d41-final,2026-12-25,9765f01,route,-9.3,-17.8,-5.0,0,0,47785,6494.1,56.3,repair_design at global route; flow's extraction
-eco-d41-final,2026-12-25,9765f01,eco,8.0,0.0,3.7,,0,47956,6514.9,56.4,third eco run: 171 cells added (6 delay cells before endpoints missing on the extraction); 394 nets rerouted
+postroute-d41-first,2026-12-25,9765f01,postroute,8.0,0.0,3.7,,0,47956,6514.9,56.4,third run of the post-route repair (then named eco): 171 cells added (6 delay cells before endpoints missing on the extraction); 394 nets rerouted
 signoff-d41,2026-12-25,9765f01,signoff,7.95,0.0,3.72,0,0,47956,6514.9,56.4,SIGNOFF PASS 28 passed; hold is FF in both modes; clock-pin slew 43.6 ps TT; IR 2.27%; 68.2 mW; recorded in runs/signoff.csv
 ci-clone-3,2026-12-25,1b0267d,place,36.0,0.0,,,,43580,,,.ci/run in a fresh clone with an empty HOME at 8 threads: 10 passed 0 failed in 17.5 minutes; flow self-test 18 of 18
-postroute-d41,2026-12-25,72b6110,postroute,8.0,0.0,3.7,,0,47956,6514.9,56.4,post-route repair stage renamed from eco and rerun on the signed-off routed database: the same figures and cells as eco-d41-final
+postroute-d41,2026-12-25,72b6110,postroute,8.0,0.0,3.7,,0,47956,6514.9,56.4,post-route repair stage renamed from eco and rerun on the signed-off routed database: the same figures and cells as postroute-d41-first
 tree-rebuild-cts,2026-12-25,fc02e17,cts,-0.3,-0.3,5.0,,,46237,6397.6,,clock gates cloned by region and one tree for gated and free sinks: 1309 hold buffers against 2234; clk arrivals at SS 255 to 326 ps
 tree-rebuild-route,2026-12-25,fc02e17,route,-16.7,-35.1,-2.4,0,0,,,,rebuilt tree routed; -80.3 ps at global route before repair and +0.9 ps after
 tree-rebuild-postroute,2026-12-25,fc02e17,postroute,11.4,0.0,4.5,,0,,,,142 cells added and 403 nets rerouted; shift hold +5.1 ps at FF on the flow's view

@@ -1,15 +1,19 @@
 Sign-off at REPLAY_DEPTH 41
 ===========================
 
-``make signoff THREADS=8 SIGNOFF_ARGS=--record`` rebuilt the block from the frozen RTL to GDS and ran
-``signoff run signoff/rbu.toml`` in both modes at SS, TT and FF, then the project's own checks on the same layout.
-The verdict was::
+The base revision was signed off twice on the same layout. The first whole pass (``signoff-d41``, commit 9765f01)
+built the block from the frozen RTL to GDS. The post-route repair stage was then renamed from ``eco`` to
+``postroute``, so that ECO names the GOOD_MASK_B change alone, and rerun on the same routed database with the same
+figures and cells (``postroute-d41``). The record below is the second pass (``signoff-base``, commit 83637e9), which
+added the die-area goal of the limits and the committed hand-off views. ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` brought every stage up to date, built the views and ran ``signoff run signoff/rbu.toml`` in
+both modes at SS, TT and FF, then the project's own checks on the same layout. The verdict was::
 
-  SIGNOFF PASS rbu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rbu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-``record`` is not applicable in a run that writes ``runs/signoff.csv``; later runs compare against it. The stages up
-to routing were built once, and the eco stage, fill, GDS and sign-off were run again after each fix below. Every figure
-through a macro rests on its typical-only view and is an estimate.
+``record`` is not applicable in a run that writes ``runs/signoff.csv``, and later runs compare against it. Every
+figure through a macro rests on its typical-only view and is an estimate. This layout is the frozen base from which
+the GOOD_MASK_B ECO starts (``runs/eco-revb.rst``).
 
 Build
 -----
@@ -25,7 +29,7 @@ clock tree and repair      537       47,610 cells, SS setup +1.8 ps, FF hold +4.
                                      6 leaves split, 153 cells moved out of the TLB strips
 routing                    1,789     0 overflow, 0 router violations, SS setup -9.3 ps,
                                      FF hold -5.0 ps
-eco                        685       171 cells added, 394 nets rerouted, 0 router
+post-route repair          708       171 cells added, 394 nets rerouted, 0 router
                                      violations, SS setup +8.0 ps, FF hold +3.7 ps
 fill and database          78
 GDS                        7
@@ -54,10 +58,12 @@ wire length                        504,017 um, none on M1
 router violations, DRC             0 and 0 (20,823 markers in
                                    stock rules not judged)
 static IR drop                     2.27% VDD, 1.99% VSS          3% per rail
-power (workload, TT)               68.2 mW, 58.2 of it the       estimate
-                                   macros' stated figures;
-                                   100% of 171,112 pins
-                                   annotated
+power (workload, TT)               68.2 mW, 58.2 of it in the    estimate
+                                   macros (their Liberty power
+                                   and the 30 mW that the
+                                   specification states); 100%
+                                   of 171,112 pins annotated
+die area                           21,097.8 um2                  21,098 um2
 =================================  ============================  ==========================
 
 The binding setup path runs from ``u_pipe3.enq_valid`` to a clock gate's enable (``_78675_/ENA``). The binding hold
@@ -72,20 +78,20 @@ them:
 ============================  ==========================  ==========================  ==============================
 Item                          First run                   This run                    Fix
 ============================  ==========================  ==========================  ==============================
-setup at SS                   -9.8 ps                     +7.95 ps                    ``eco`` stage on the routed
-                                                                                      database
-hold at FF                    -3.9 ps                     +3.72 ps                    ``eco`` stage, and a delay cell
+setup at SS                   -9.8 ps                     +7.95 ps                    ``postroute`` stage on the
+                                                                                      routed database
+hold at FF                    -3.9 ps                     +3.72 ps                    ``postroute`` stage, and a delay cell
                                                                                       per endpoint missing on the
                                                                                       extraction
 clock-pin slew at TT          69.9 ps                     43.6 ps                     slow leaves split at the tree
 data slew at SS               98 pins, 5.6 ns             0 pins, 291 ps              tie cell per load, repair at
                                                                                       global route, ``scan_en``
-                                                                                      repaired in ``eco``
+                                                                                      repaired in ``postroute``
 structure                     21 + 105 items              pass                        ``[[allow]]`` entries
 TLB pin strips                177 stray cells             0                           strips cleared after repairs
 ============================  ==========================  ==========================  ==============================
 
-Three runs of the eco stage were needed on this routed database:
+Three runs of the post-route repair were needed on this routed database:
 
 1. The first read the SDC before the extraction. The port budgets then referred to a register chosen on no
    parasitics, about 30 ps early at FF, and the stage saw -17.3 ps of hold where sign-off saw -5.0 ps. The constraints
@@ -97,13 +103,65 @@ Three runs of the eco stage were needed on this routed database:
 3. The third puts an HB2 delay cell in front of each endpoint that misses hold on the extraction (six, 0.1 to 5.0 ps),
    repairs ``scan_en`` with its case lifted, and passed.
 
+Margins by path group
+---------------------
+
+``make margins`` timed the final database one corner at a time with sign-off's own parasitics and the SDC of each
+mode, and its worst figure in every column equals sign-off's. The groups are defined in ``scripts/margins.tcl``. The
+kill path (``load register to byp_kill``) has 164.6 ps of setup at SS in its worst pipe (pipe 2), which is the room
+that the GOOD_MASK_B change spends. Setup binds only in the enqueue group, and hold at FF is tightest on scan hops,
+the fill inputs, the AXI port and the ``axi_clk`` to ``clk`` crossing.
+
+Worst slack in ps, func mode
+
+============================== ======== ======== ======== ======= ======= =======
+Path group                     Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
+============================== ======== ======== ======== ======= ======= =======
+load pins to load register      +284.60  +402.22  +463.56  +31.64  +19.31   +9.28
+load register to byp_kill       +164.62  +314.19  +398.37 +154.61 +106.18  +78.65
+TLB read to verdict             +326.28  +477.85  +564.49 +196.17 +189.76 +186.32
+verdict register to pin         +116.35  +217.32  +271.21 +121.12  +81.85  +59.95
+enqueue, pipes to replay queue    +7.95  +296.53  +456.04  +43.07  +21.56  +10.24
+forwarding read                 +178.83  +366.39  +472.32 +177.99 +176.75 +176.56
+writeback port                  +113.36  +248.81  +323.60  +52.24  +33.55  +22.58
+fill port inputs                +139.11  +231.27  +281.73  +30.59  +16.65   +5.87
+fill port outputs               +276.95  +336.63  +372.15  +59.62  +37.95  +25.26
+AXI4-Lite port                  +763.83  +896.47  +968.20  +26.66  +16.01   +6.12
+axi_clk to clk                  +424.36  +632.28  +747.65  +58.51  +24.72   +5.64
+clk to axi_clk                  +357.28  +556.75  +669.10  +57.99  +44.22  +35.17
+scan shift                      +673.24  +750.80  +796.17  +16.48  +10.40   +3.72
+all paths                         +7.95  +217.32  +271.21  +16.48  +10.40   +3.72
+============================== ======== ======== ======== ======= ======= =======
+
+Worst slack in ps, shift mode
+
+============================== ======== ======== ======== ======= ======= =======
+Path group                     Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
+============================== ======== ======== ======== ======= ======= =======
+load pins to load register     +6573.60 +6691.22 +6752.56  +31.64  +19.31   +9.28
+load register to byp_kill      +6498.62 +6648.19 +6732.37 +154.61 +106.18  +78.65
+TLB read to verdict            +9215.28 +9366.85 +9453.49 +196.17 +189.76 +186.32
+verdict register to pin        +6560.35 +6661.32 +6715.21 +121.12  +81.85  +59.95
+enqueue, pipes to replay queue +8896.95 +9185.53 +9345.04  +43.07  +21.56  +10.24
+forwarding read                +9067.83 +9255.38 +9361.32 +177.99 +176.75 +176.56
+writeback port                 +6502.36 +6637.81 +6712.60  +52.24  +33.55  +22.58
+fill port inputs               +6638.11 +6730.27 +6780.73  +30.59  +16.65   +5.87
+fill port outputs              +6775.96 +6835.63 +6871.15  +59.62  +37.95  +25.26
+AXI4-Lite port                 +6541.83 +6674.47 +6746.20  +26.66  +16.01   +6.12
+axi_clk to clk                 +9313.36 +9521.28 +9636.65  +58.51  +24.72   +5.64
+clk to axi_clk                 +9246.28 +9445.75 +9558.10  +57.99  +44.22  +35.17
+scan shift                     +6662.24 +6739.80 +6785.17  +16.48  +10.40   +3.72
+all paths                      +1058.00 +1074.58 +1082.80  +16.48  +10.40   +3.72
+============================== ======== ======== ======== ======= ======= =======
+
 Own checks
 ----------
 
 ``make signoff`` ran these on the same database, and each passed:
 
-- ``check_floorplan.tcl``: every target met, 52.45% utilization at the floorplan, 0 cells of other logic in the TLB
-  strips, no signal shape outside M2 to M7, none in the M7 bands.
+- ``check_floorplan.tcl``: every floorplan target that sign-off does not judge itself was met, 52.45% utilization at
+  the floorplan, macro kinds and faces, pin sides and pipe quarters, 0 cells in the halos and TLB pin strips, the M7
+  bands blocked and empty, and 8 scan chains with every flop on one.
 - ``vt_mix.tcl``: SLVT 0.47%.
 - ``check_m7_bands.py`` on the GDS: no M7 shape on a reserved track.
 - scan shift on ``6_final``: 8 chains (841 to 842 flops, and 60 on ``axi_clk``), 5,952 flops, 1,748 shift cycles.
@@ -114,4 +172,8 @@ What did not run
 
 The kit has no antenna rules, and the fakeram macros have no layout, so DRC and LVS treat them as black boxes. The
 flow's own shift-mode figures (``STAGE.shift.corners.txt``) read the SDC before the extraction and so pick the port
-reference register on placement parasitics. They are a guide only, and sign-off's figures stand over them.
+reference register on placement parasitics. They are a guide only, and sign-off's figures stand over them. The flow also reads the kit's clock-gate view as it
+ships, in which a gate whose ``SE`` is held at 1 passes no clock edge, so the flow's shift-mode figures leave the
+registers behind clock gates untimed (+21.9 ps of shift hold at SS, where sign-off, which corrects the view, reads
++16.5 ps). ``make margins`` and the views use a corrected copy as sign-off does. The flow's stages were not changed,
+because the correction sits in the library list that every stage reads, and changing it would rebuild the block.
