@@ -7,9 +7,9 @@ reference back to the ROB later. It is a flat ASAP7 hard block of about 48,000 c
 900 MHz, and the chip places one copy in each of its 64 cores. The behaviour at the pins is specified in
 ``doc/interface.rst`` and the design in ``doc/spec.rst``.
 
-Figures marked ``signoff-d41`` come from the sign-off run recorded in ``runs/signoff.rst``. Figures marked ``views-a``
+Figures marked ``signoff-base`` come from the sign-off run recorded in ``runs/signoff.rst``. Figures marked ``views-a``
 come from ``make views`` and ``make views-check`` on the final database of revision A, whose timing is the same as
-``signoff-d41`` (worst setup +7.95 ps at SS, worst hold +3.72 ps at FF).
+``signoff-base`` (worst setup +7.95 ps at SS, worst hold +3.72 ps at FF).
 
 Revisions
 ---------
@@ -84,7 +84,7 @@ Band  Tracks       Track centres, x (um)               Left open in the abstract
       1599
 ====  ===========  ==================================  ===========================================
 
-The block has no shape of any kind in a band (``check_m7_bands.py`` on the GDS, ``signoff-d41``). The abstract
+The block has no shape of any kind in a band (``check_m7_bands.py`` on the GDS, ``signoff-base``). The abstract
 blocks M7 everywhere else, and its obstruction stops 0.088 um outside the outermost track of each band, which is half
 a minimum wire and the 0.072 um spacing that the technology LEF asks next to a wide shape. So a minimum-width bus wire
 can use every reserved track, the outermost ones included. Every M7 shape of the block's GDS lies under that
@@ -109,7 +109,7 @@ the two pins comes off their slack. Inside the block ``axi_clk`` is balanced to 
 buffer.
 
 The insertion delay runs from the clock pin to the register clock pins. The table gives the earliest and latest
-register from the timing models (``views-a``, rising edge) and the mean over ``clk``'s registers (``signoff-d41``).
+register from the timing models (``views-a``, rising edge) and the mean over ``clk``'s registers (``signoff-base``).
 
 ======  =====================  =====================  ======================
 Corner  ``clk`` min to max     ``axi_clk`` min to     ``clk`` mean
@@ -121,7 +121,7 @@ FF      179 to 263 ps          228 to 238 ps          229 ps
 ======  =====================  =====================  ======================
 
 Every port budget of the specification counts from the mean clock arrival at the block's registers, not from the
-clock pin. The registers that drive or capture the ports lie within 50.7 ps of that mean at SS (``signoff-d41``,
+clock pin. The registers that drive or capture the ports lie within 50.7 ps of that mean at SS (``signoff-base``,
 limit 5% of the period). For the budgets to hold, the chip's registers that talk to the block must be clocked at the
 block's mean arrival, so the chip tree has to treat ``clk`` and ``axi_clk`` of each copy as sinks with an insertion
 delay equal to the mean above (383 ps at SS) and balance its own sinks against that. The spread from 282 to 409 ps is
@@ -164,7 +164,7 @@ Chains   Ports                       Clock           Flops
          ``scan_out[7]``
 =======  ==========================  ==============  ============
 
-The chains hold 5,952 flops, and the longest has 842 (``signoff-d41``, where ``make scan-shift`` shifted a pattern
+The chains hold 5,952 flops, and the longest has 842 (``signoff-base``, where ``make scan-shift`` shifted a pattern
 through every chain in 1,748 cycles). Every scan flop is an SDFH with an inverting output, so the data is inverted at
 every stage. The specification's shift budgets are 3 ns each way at every data and scan port, counted from the mean
 clock arrival as in functional mode.
@@ -190,8 +190,8 @@ values of its own for them.
 
 The workload run draws 68.2 mW at TT, 58.2 mW of it in the macros, whose power rests on the specification's
 assumption of 1.5 mW for each 64x28 macro and 6 mW for each 256x128 macro, so the figure is an estimate
-(``signoff-d41``). With the block fed at its M7 straps, the static drop is 2.27% on VDD (15.9 mV at 0.7 V) and 1.99%
-on VSS, against the specification's 3% per rail (``signoff-d41``). The drops of the levels add, so the chip's grid
+(``signoff-base``). With the block fed at its M7 straps, the static drop is 2.27% on VDD (15.9 mV at 0.7 V) and 1.99%
+on VSS, against the specification's 3% per rail (``signoff-base``). The drops of the levels add, so the chip's grid
 must deliver the supply to the M7 straps within what the chip's own budget leaves after these figures.
 
 Views
@@ -261,6 +261,6 @@ Known limits
 - The kit has no antenna rules, so antennas are not checked, and the abstract carries no antenna figures for the
   pins.
 - The block has no DRC violation and no router violation. The deck's 20,823 markers of stock rules are not judged,
-  as for any stock block (``signoff-d41``). The fakeram macros have no layout, so DRC and LVS treat them as black
+  as for any stock block (``signoff-base``). The fakeram macros have no layout, so DRC and LVS treat them as black
   boxes.
-- ``signoff/pending`` is empty, so nothing is open in the block's sign-off (``signoff-d41``).
+- ``signoff/pending`` is empty, so nothing is open in the block's sign-off (``signoff-base``).

@@ -379,6 +379,14 @@ The RTL is frozen at ``REPLAY_DEPTH`` 41, as committed in ``rtl/`` and ``sim/`` 
 fixed from it. A later RTL change needs a reason from a report, a review finding or a failing test, and the commit
 that makes it names that reason. The GOOD_MASK_B change of the ECO provision is the one change planned after freeze.
 
+Frozen base
+-----------
+
+The base revision (revision A) is frozen as the layout that ``make signoff`` rebuilds from commit 83637e9, exactly
+as signed off in ``runs/signoff.rst`` (run ``signoff-base``). Its routed database ``build/rbu/5_postroute.odb`` is the
+start of the GOOD_MASK_B ECO and of that ECO's ``[frozen]`` table. A later commit may change documents, the ECO's
+own files and the checks, but no input of a base stage, so the base rebuilds the same from any later commit.
+
 Revision B: GOOD_MASK_B
 -----------------------
 
@@ -418,6 +426,30 @@ In the netlist the change adds 4 register flops with their decode and read-back,
 subset compare with an OR in each tester. The compare lies on the one-cycle path from the load-result register to
 ``byp_kill``, whose budget of 631 ps is unchanged. The physical ECO must place these cells inside the pipe slices
 among the TLB macros, and the new flops join existing clock leaves and scan chains.
+
+Physical change
+~~~~~~~~~~~~~~~
+
+The ECO is a stage of its own (``make eco``, ``flow/scripts/eco.tcl``) on the frozen base's routed database and its
+extraction. It edits the netlist with odb, finds every object by query, and never touches the clock tree or the
+macros. The edit is written for the scan flops' inverted output (SDFH has only QN).
+
+- GOOD_MASK_B's four flops stand beside GOOD_MASK and hang on the ungated ``clk`` leaf of the GOOD_MASK bit of the
+  same index. No clock gate may be added to the frozen tree, so each bit holds through a mux on D. The register is
+  written on the first ``clk`` edge of a write to word 0x005 with strobe 0 and cleared by the core reset.
+- The four AXI read-data flops of bits 3:0 OR in the register when word 0x005 is read, where the base reads 0.
+- Each pipe's four ``mask_b_copy`` flops hang on the gated leaves of its ``mask_copy``, so they load on the same
+  edge. The tester takes ``mask_copy | {4{good_b}}`` as its mask, where ``good_b`` says that the color is nonzero and
+  inside GOOD_MASK_B. One OA21 after each ``mask_copy`` output gives it, so every user of ``color_good`` changes at
+  once. The scan input that the same output drives stays on the flop, so no chain passes through new logic.
+- Every new flop joins the scan chain right after a neighbouring flop of its own leaf. The chains grow by 20 flops.
+- New cells are legalised with every base cell locked, so no base instance moves, and the TLB pin strips stay empty.
+  Changed nets are rerouted incrementally. New endpoints that miss hold by a 25 ps margin on placement estimates
+  get a delay cell, because estimates read about 15 ps more slack there than the extraction.
+
+The kill path of pipe 3 gains four stages from ``mask_b_copy`` (INV, OA22, NAND2, OA21) ahead of the base's
+inverter, and its ``mask_copy`` leaf stands 37 um from its tester. ``runs/eco-revb.rst`` gives the slack of every pipe
+before and after.
 
 Corrected reference
 ~~~~~~~~~~~~~~~~~~~

@@ -28,3 +28,4 @@ tree-rebuild-route,2026-12-25,fc02e17,route,-16.7,-35.1,-2.4,0,0,,,,rebuilt tree
 tree-rebuild-postroute,2026-12-25,fc02e17,postroute,11.4,0.0,4.5,,0,,,,142 cells added and 403 nets rerouted; shift hold +5.1 ps at FF on the flow's view
 tree-rebuild-signoff,2026-12-25,fc02e17,signoff,11.38,0.0,4.59,0,0,46585,6447.7,56.0,SIGNOFF FAIL 27 passed: electrical (23 clock-gate SE pins up to 384 ps of slew against 320) and rebuilt (views of the other tree); skew 90 ps; port skew 40.2 ps; clock slew 34.4 ps; tree not kept
 signoff-base,2026-12-25,83637e9,signoff,7.95,0.0,3.72,0,0,47956,6514.9,56.4,SIGNOFF PASS 29 passed with the die-area goal and the committed views; the kept tree rebuilt by make from committed files; the frozen base
+views-a,2026-12-25,8f78757,views,7.95,0.0,3.72,,,,,,make views views-check views-cases on the base's final database at 3 threads: LEF with 9 M7 bands open; 4680 Liberty figures within 3.9 ps of the netlist at SS and FF; views-check-ocv shows inputs optimistic by up to 37.6 ps at SS; all four bad inputs fail

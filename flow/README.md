@@ -191,7 +191,35 @@ changed lose their wires and are routed again incrementally. When the router sto
 point beside an edit (DRT-1231), or leaves violations against old wires, those nets are also unrouted and the router
 runs again, at most four times.
 
-The runs are recorded in `runs/clock-tree.rst`, `runs/route.rst`, `runs/signoff-first.rst` and `runs/signoff.rst`.
+The runs are recorded in `runs/clock-tree.rst`, `runs/clock-tree-rebuild.rst` (a rebuilt tree that was tried and
+not kept), `runs/route.rst`, `runs/signoff-first.rst` and `runs/signoff.rst`.
+
+## Revision B: the GOOD_MASK_B ECO
+
+| Target | Result | Database |
+|---|---|---|
+| `make revb-src` | copy of `rtl/`, `tb/`, `model/`, `sim/` with `eco/rtl.patch` and `eco/tb.patch` applied | `build/revb/src/` |
+| `make revb-bench`, `revb-mutants`, `revb-coverage` | sign-off's function checks on revision B's RTL | |
+| `make revb-synth` | the flow's synthesis of revision B, the reference for equivalence | `build/revb/synth.v` |
+| `make eco` | the edit on the base's `5_postroute.odb`, legalisation of new cells with base cells locked, incremental route, extraction, and timing of base and ECO at SS, TT and FF in both modes | `build/revb/5_eco.odb`, `5_eco.spef` |
+| `make eco-finish`, `eco-gds` | fill and GDS of revision B | `build/revb/6_final.odb`, `final.gds` |
+| `make eco-signoff` | revision B's views, `signoff run signoff/rbu_eco.toml`, and our own checks on its final database, the four-state reset run on its RTL included | |
+
+The stage fails if a base instance or macro moved beyond the limits, a new cell stands in a TLB pin strip, a net is
+left unrouted or with a router violation, or any corner misses timing. `scripts/check_macros_frozen.tcl` compares
+the macros with the base, since sign-off's `[frozen]` table has no kind for macros alone, and
+`make eco-cases` shows it failing on moved macros. The runs are in `runs/eco-revb.rst`.
+
+## Hand-off views
+
+`make views` writes, from a final database, the GDS, a LEF abstract with the reserved M7 bands left open, Liberty
+models at SS, TT and FF (each written in a session with that corner alone, from constraints without a driving cell,
+with an `_early` twin that carries the early clock-to-output), the netlist with and without supplies, the extraction,
+and one SDC per mode with the reference register resolved, read back alone in `sta`. `make views-check` times each
+port group through the models against the netlist and extraction at SS and FF and fails on a difference over 5 ps,
+and `make views-cases` shows each check failing on a bad input. `make views-save` copies the LEF and the models into
+`views/rbu/`, which sign-off's `rebuilt` check compares with the ones that `make signoff` builds. Revision B's
+views go to `views/revb/` (`VIEWS_FROM=build/revb VIEWS_SAVE=views/revb`).
 
 ## Own checks on the layout
 
