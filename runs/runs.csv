@@ -29,3 +29,6 @@ tree-rebuild-postroute,2026-12-25,fc02e17,postroute,11.4,0.0,4.5,,0,,,,142 cells
 tree-rebuild-signoff,2026-12-25,fc02e17,signoff,11.38,0.0,4.59,0,0,46585,6447.7,56.0,SIGNOFF FAIL 27 passed: electrical (23 clock-gate SE pins up to 384 ps of slew against 320) and rebuilt (views of the other tree); skew 90 ps; port skew 40.2 ps; clock slew 34.4 ps; tree not kept
 signoff-base,2026-12-25,83637e9,signoff,7.95,0.0,3.72,0,0,47956,6514.9,56.4,SIGNOFF PASS 29 passed with the die-area goal and the committed views; the kept tree rebuilt by make from committed files; the frozen base
 views-a,2026-12-25,8f78757,views,7.95,0.0,3.72,,,,,,make views views-check views-cases on the base's final database at 3 threads: LEF with 9 M7 bands open; 4680 Liberty figures within 3.9 ps of the netlist at SS and FF; views-check-ocv shows inputs optimistic by up to 37.6 ps at SS; all four bad inputs fail
+eco-revb,2026-12-25,5490675,eco,7.9,0.0,3.7,0,0,48087,6531.9,56.4,GOOD_MASK_B ECO on the frozen base's routed database: 131 cells added (100 by the edit and 31 delay cells) 0 moved 0 resized 214 nets rerouted; byp_kill slack at SS 276.2/276.0/163.9/197.2 to 239.5/249.2/162.7/110.8 ps in pipes 0 to 3
+signoff-revb,2026-12-25,7a15c45,signoff,7.92,0.0,3.72,0,0,48087,6531.9,56.4,SIGNOFF PASS rbu_eco 30 passed (equiv and rtl against revision B; frozen with the 20 new flops excepted; cells_moved 0); scan shift 8 chains of 845/845/843/845/850/842/842/60; xcheck on revision B's RTL; recorded in runs/signoff.csv
+release-base,2026-12-25,b158d11,signoff,7.95,0.0,3.72,0,0,47956,6514.9,56.4,signoff run --release on the base: SIGNOFF PASS rbu 30 passed (record compared)
