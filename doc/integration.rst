@@ -30,6 +30,12 @@ In revision A the offset 0x14 is reserved, reads 0 and ignores writes. GOOD_MASK
 is good, so revision B behaves exactly as revision A until software writes it. ``doc/spec.rst`` gives the color rule
 and the order in which the runtime writes the two masks.
 
+Revision B adds 131 cells and moves none, so everything physical in these notes holds for both. Its timing at the
+pins differs only where the color test changed. The kill outputs keep at least 110.8 ps of setup at SS (pipe 3,
+``byp_kill[3]``, against 197.2 ps in revision A), worst setup is +7.92 ps, worst hold +3.72 ps, and the registers on
+port paths lie within 51.2 ps of the mean arrival (run ``signoff-revb``). The committed views are in
+``views/rbu/`` for revision A and ``views/revb/`` for revision B.
+
 Outline and pins
 ----------------
 

@@ -69,12 +69,14 @@ and the base has more than that under 25 ps on placement estimates. The stage no
 slack. The fourth run put 31 delay cells in front of new endpoints (most of them scan inputs next to the new flops)
 and passed.
 
-Fourth run
-----------
+Run on the frozen base
+----------------------
 
-The fourth run took ``build/base-a/5_postroute.odb``. All gates passed: 131 cells added (100 by the edit, 31 delay
-cells), 0 instances moved, 0 resized, 214 nets rerouted, 0 router violations, 0 cells in the TLB strips. The
-detailed router took 767 s and went from about 520 violations after its first pass to none.
+The fourth run was made on a copy of the base's routed database. The stage was then run again from the committed
+scripts on the frozen base itself (``make eco-gds``, run ``eco-revb``, commit 5490675) and gave the same figures. All
+gates passed: 131 cells added (100 by the edit, 31 delay cells), 0 instances moved, 0 resized, 214 nets rerouted,
+0 router violations, 0 cells in the TLB strips. The detailed router went from about 520 violations after its first
+pass to none.
 
 =================================  ========================  ========================
 Figure (extraction, ps)            Base                      Revision B
@@ -98,18 +100,31 @@ color bits now pass OA22, NAND2 and OA21 before the old tester gates. The clock 
 Checks
 ------
 
-Sign-off ran on the fourth run's ``6_final.odb`` and ``final.gds`` with the ``[frozen]`` start at
-``build/base-a/5_postroute.odb``, limited to the layout, timing and logic checks (``--only``): 20 passed, among them
-``equiv`` against ``build/revb/synth.v`` and ``rtl`` against the revision B sources (6 of 6 items each, scan_en held
-at 0), ``frozen`` (the 20 new flops are the only clock tree changes), ``drc``, ``lvs``, ``routing``, ``electrical``
-and ``slack`` in both modes at every corner. ``goals`` failed only on the two throughput figures, which come from the
-bench and were not run. Bench, coverage, mutants, gatesim, power and IR were not run here.
+``make eco-signoff THREADS=8 SIGNOFF_ARGS=--record`` built revision B's views and ran the whole sign-off of
+``signoff/rbu_eco.toml`` on this database (run ``signoff-revb``, commit 7a15c45)::
 
-Our own checks on the same database all passed: ``check_floorplan.tcl`` (with the base's floorplan database for the
-starting utilization), ``vt_mix.tcl`` (SLVT 0.47%), ``check_m7_bands.py``, ``check_macros_frozen.tcl`` (11 macros as
-in the base) and ``make scan-shift`` (8 chains, 5,972 flops). ``check_macros_frozen.tcl`` was seen to fail on
-``tests/cases/eco_macro_moved.tcl`` applied to the base's final database. ``make eco-cases`` repeats that on
-revision B and has not run to its end yet.
+  SIGNOFF PASS rbu_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-The four-state reset simulation (``make xcheck``) was not run on revision B, because ``scripts/xcheck.sh`` reads the
-file list of ``design.json`` only.
+Among the 30 are ``equiv`` against ``build/revb/synth.v`` and ``rtl`` against the revision B sources (6 of 6 items
+each, with ``scan_en`` held at 0), ``frozen`` from the base's ``5_postroute.odb`` (ports, pins, pin order, outline
+and clock tree, with the 20 new flops as the only clock tree changes), the goal of at most 300 moved cells (0),
+``drc`` (0, and 20,843 stock-rule markers not judged), ``lvs``, ``electrical``, ``slack`` and ``corners`` in both modes
+at SS, TT and FF, the bench (12 of 12), gate simulation on both netlists, coverage (100% and 100%), mutants (29 of 30
+and 19 of 20), power (68.2 mW) and IR drop (2.27% VDD, 1.99% VSS), and ``rebuilt`` on revision B's committed views.
+``make views-check`` on revision B's views then found every figure within 5 ps of its netlist.
+
+Our own checks on the same database, run by the same target, all passed: ``check_floorplan.tcl`` (with the base's
+floorplan database for the starting utilization), ``vt_mix.tcl`` (SLVT 0.47%), ``check_m7_bands.py`` on the GDS,
+``check_macros_frozen.tcl`` (11 macros as in the base), scan shift through 8 chains of 845, 845, 843, 845, 850, 842,
+842 and 60 flops (5,972 flops, 1,764 shift cycles), and the four-state reset run on revision B's RTL (no unknown
+control output from ``clk`` edge 6). ``check_macros_frozen.tcl`` was seen to fail on ``tests/cases/eco_macro_moved.tcl``
+applied to the base's final database.
+
+What did not run
+----------------
+
+The hold of new endpoints is settled on placement estimates with a 25 ps margin, and no repair follows the
+routing, so a remaining miss fails the stage's report instead. Most of the 31 delay cells sit on scan inputs next
+to the new flops and may be more than needed. The copies' data nets are repaired with ``rsz::repair_net_cmd``, an
+internal OpenROAD command. GOOD_MASK_B's flops hang on ``clk`` leaves, because the control registers are in the
+``clk`` domain. Chain 4 grew to 850 flops, against 842 to 845 for the other ``clk`` chains.

@@ -6,40 +6,55 @@ background: it finds the page state in a per-pipe barrier TLB, looks the object 
 when the page is relocating, and writes the corrected reference back to the ROB. It is a flat ASAP7 hard block at
 900 MHz with 11 SRAM macros, and this repository holds everything from the specification to the GDS.
 
-![Final layout at depth 41: pipe registers in blue along the west pins, replay queue in orange, correction pipeline in green, miss registers in red, macros in grey](runs/layout_final.png)
+![Final layout of the base revision, every cell colored by its unit: the four pipe slices in blue along the west pins beside their TLB macros, the replay queue in orange, the correction pipeline in green, the miss registers in red, the forwarding-cache macros outlined](runs/layout_final.png)
 
-The block is **signed off**: `make signoff` at depth 41 gave `SIGNOFF PASS rbu: 28 passed` (`runs/signoff.rst`), and
-`signoff/pending` is empty. The RTL is frozen at `REPLAY_DEPTH` 41 and the outline with it (a 102.816 x 205.2 um
-die). A later RTL change needs a reason from a report, a review finding or a failing test.
+Both revisions are **signed off**. Revision A, the base, gave `SIGNOFF PASS rbu: 29 passed` in `make signoff`
+(`runs/signoff.rst`), and revision B, which adds the second good-color mask GOOD_MASK_B as a functional ECO on the
+base's routed database, gave `SIGNOFF PASS rbu_eco: 30 passed` in `make eco-signoff` (`runs/eco-revb.rst`).
+`signoff/pending` is empty. The RTL is frozen at `REPLAY_DEPTH` 41 with its outline (a 102.816 x 205.2 um die), and
+the base layout is frozen as `make signoff` rebuilds it from commit 83637e9. Release 1.0 is commit 06693a5, on which
+`signoff run --release` passed for both configurations (`runs/release.rst`).
 
 ## Targets and results
 
-Runs are named as in `runs/runs.csv`, and `runs/signoff.csv` holds the figures that sign-off compares later runs
-against. Figures through the SRAM macros rest on their typical-only view and are estimates.
+Revision A's figures come from run `signoff-base` (commit 83637e9) and revision B's from run `signoff-revb` (commit
+7a15c45), both on the build that `make` keeps up to date from the committed files. Runs are named as in
+`runs/runs.csv`, and `runs/signoff.csv` holds the figures that sign-off compares later runs against. Figures
+through the SRAM macros rest on their typical-only view and are estimates.
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| references checked per cycle | at least 4.0 | 4.000 | `signoff-d41`, `test=workload` | 9765f01 |
-| forwarding lookups per cycle | at least 1.0 | 1.000 (0.239 with mixed traffic, not held to 1.0) | `signoff-d41`, `test=workload` | 9765f01 |
-| bench runs on the RTL | all pass | 11 of 11 (also at depths 24 and 45; one check fails at 48) | `signoff-d41` | 9765f01 |
-| bench runs on the final netlist | all pass from every start state | 11 of 11, from three seeds and all ones | `signoff-d41` | 9765f01 |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff-d41` | 9765f01 |
-| mutants | 85% caught, 70% of control | 29 of 30, 19 of 20 | `signoff-d41` | 9765f01 |
-| setup at SS, func, 900 MHz | no violation | +7.95 ps (TNS 0) | `signoff-d41` | 9765f01 |
-| hold at FF, both modes | no violation | +3.72 ps (TNS 0) | `signoff-d41` | 9765f01 |
-| setup, shift | no violation | +1,058 ps at SS | `signoff-d41` | 9765f01 |
-| port registers near the mean arrival | 5% of the period (55.5 ps) | 50.7 ps | `signoff-d41` | 9765f01 |
-| clock-pin slew at TT | at most 60 ps | 43.6 ps | `signoff-d41` | 9765f01 |
-| data slew | Liberty's 320 ps | 291 ps worst | `signoff-d41` | 9765f01 |
-| placed cells | about 48,000 | 47,956 | `signoff-d41` | 9765f01 |
-| starting utilization | 53% | 52.4% at the floorplan, 56.4% routed | `signoff-d41` | 9765f01 |
-| SLVT share | at most 28% | 0.47% | `signoff-d41` | 9765f01 |
-| static IR drop | at most 3% per rail | 2.27% VDD, 1.99% VSS | `signoff-d41` | 9765f01 |
-| DRC, at macro pins too | zero | 0 DRC, 0 router violations | `signoff-d41` | 9765f01 |
-| M7 bands | left empty | no shape on a reserved track in the GDS | `signoff-d41` (`check_m7_bands.py`) | 9765f01 |
-| TLB pin strips | free of other logic | 0 cells of other logic | `signoff-d41` (`check_floorplan.tcl`) | 9765f01 |
-| power, workload | estimate | 68.2 mW, 58.2 mW of it the macros' stated figures | `signoff-d41` | 9765f01 |
-| outline | about twice as tall as wide | die 102.816 x 205.2 um, core 101.088 x 203.04 um, frozen | `signoff-d41` | e1eef57 |
+| Target | Specification | Revision A | Revision B |
+|---|---|---|---|
+| references checked per cycle | at least 4.0 | 4.000 (`test=workload`) | 4.000 (`test=workload`) |
+| forwarding lookups per cycle | at least 1.0 | 1.000 (0.239 with mixed traffic) | 1.000 (0.236 with mixed traffic) |
+| bench runs on the RTL | all pass | 11 of 11 | 12 of 12 (with `test=masks`) |
+| bench runs on both netlists | all pass from every start state | 11 of 11, three seeds and all ones | 12 of 12, three seeds and all ones |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+| mutants | 85% caught, 70% of control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| setup at SS, func, 900 MHz | no violation | +7.95 ps (TNS 0) | +7.92 ps (TNS 0) |
+| hold at FF, both modes | no violation | +3.72 ps (TNS 0) | +3.72 ps (TNS 0) |
+| setup, shift | no violation | +1,058 ps at SS | +1,058 ps at SS |
+| `byp_kill` slack at SS, pipes 0 to 3 | positive (445 ps output budget) | +276.2, +276.0, +163.9, +197.2 ps | +239.5, +249.2, +162.7, +110.8 ps |
+| port registers near the mean arrival | 5% of the period (55.5 ps) | 50.7 ps | 51.2 ps |
+| clock-pin slew at TT | at most 60 ps | 43.6 ps | 43.7 ps |
+| data slew | Liberty's 320 ps | 291 ps worst | within 320 ps |
+| placed cells | about 48,000 | 47,956 | 48,087 |
+| starting utilization | 53% | 52.4% at the floorplan, 56.4% routed | 52.4% at the floorplan, 56.4% routed |
+| die area | at most 21,098 um2 | 21,097.8 um2 | 21,097.8 um2 |
+| SLVT share | at most 28% | 0.47% | 0.47% |
+| static IR drop | at most 3% per rail | 2.27% VDD, 1.99% VSS | 2.27% VDD, 1.99% VSS |
+| DRC, at macro pins too | zero | 0 (20,823 stock-rule markers not judged) | 0 (20,843 stock-rule markers not judged) |
+| M7 bands | left empty | no shape on a reserved track | no shape on a reserved track |
+| TLB pin strips | free of other logic | 0 cells of other logic | 0 cells of other logic |
+| power, workload | estimate | 68.2 mW, 58.2 mW of it in the macros | 68.2 mW, 58.2 mW of it in the macros |
+| ECO: instances moved | at most 300 | | 0 (131 cells added, macros and clock tree unchanged) |
+| ECO: equivalence | proven against the changed RTL | | `equiv` and `rtl` pass against revision B |
+| scan chains | every flop on a chain | 8 chains, 5,952 flops | 8 chains, 5,972 flops |
+
+Closed and open: every target above is met in both revisions, and `signoff/pending` is empty. The weaknesses we know
+of are listed in the run records: the flow's own shift-mode figures read the kit's clock-gate view without
+sign-off's correction (`runs/signoff.rst`), the timing models carry no on-chip variation on their input arcs
+(`doc/integration.rst`), a rebuilt clock tree with 41% fewer hold buffers failed sign-off on `scan_en` slew and was
+not kept (`runs/clock-tree-rebuild.rst`), and the bench's full-queue run fails at depth 48 (`tb/plan.rst`).
 
 ## Tools
 
@@ -53,7 +68,7 @@ GNU make. `make model` also needs the Debian package `rumur` and a C compiler.
 make ci
 ```
 
-This is what `.ci/run` runs. It checks the lock, design.json and every bench run, runs the mutants, coverage and the four-state reset simulation, takes the flow
+This is what `.ci/run` runs. It checks the lock, design.json and every bench run of both revisions, runs the mutants, coverage and the four-state reset simulation, takes the flow
 through synthesis, floorplan, global placement (with the flow's own gates and their self-test) and detailed
 placement, runs `signoff run --early` on the placed database, holds it to the floorplan, scan and Vt-mix targets, and shifts a pattern through every scan chain.
 Its last line counts the steps that passed and failed.
@@ -67,6 +82,11 @@ Its last line counts the steps that passed and failed.
 | `make scan-shift`, `xcheck` | scan shift through every chain, and the four-state reset simulation |
 | `make bench`, `mutants`, `coverage` | sign-off's function checks on the RTL |
 | `make early`, `check-floorplan`, `vt-mix` | checks on the placed database |
+| `make revb-src`, `revb-bench`, `revb-mutants`, `revb-coverage` | revision B's sources from `eco/` and sign-off's function checks on them |
+| `make revb-synth`, `eco`, `eco-finish`, `eco-gds` | revision B: its synthesis for equivalence, the ECO on the base's routed database, fill and GDS under `build/revb/` |
+| `make eco-signoff` | revision B's views, its whole sign-off (`signoff/rbu_eco.toml`) and our own checks on its final database |
+| `make views`, `views-check`, `views-save` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), their check against the netlist, and the committed copy in `views/` |
+| `make pictures`, `margins` | the layout pictures in `runs/`, and the worst slack of every path group at every corner |
 | `make model` | the two Murphi models of the replay, fill and flush rules (outside CI) |
 | `make flow-congestion`, `flow-image` | global-routing estimate and a layout picture |
 
@@ -74,13 +94,15 @@ Its last line counts the steps that passed and failed.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), review table (`design_review.rst`) |
+| `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), review table (`design_review.rst`), integration notes (`integration.rst`) |
+| `eco/` | revision B: the RTL and bench patches, its design.json, and the make rules of its ECO |
+| `views/` | committed hand-off abstracts and timing models of both revisions (`views/rbu/`, `views/revb/`), generated by `make views` |
 | `rtl/`, `sim/` | SystemVerilog RTL, and our own simulation models of the two SRAM macros |
 | `model/`, `tb/` | reference model and self-checking testbench, with its plan |
 | `models/` | Murphi models |
 | `constraints/` | one SDC per mode |
 | `flow/`, `scripts/` | the Tcl flow and the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of both revisions (`rbu.toml`, `rbu_eco.toml`) and the locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. Where `signoff` cannot judge an item,
