@@ -6,7 +6,8 @@
 # than the stage that replaced its input, so the newest file is taken, not the latest stage.
 # SCAN_BREAK=CHAIN:FLOP skips one flop of a chain in a copy.
 SCAN_DIR   ?= $(BUILD)/scan
-SCAN_ODB   ?= $(filter-out /dev/null,$(firstword $(shell ls -t $(wildcard $(addprefix $(BLOCK_BUILD)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)) /dev/null)))
+SCAN_STAGES := $(wildcard $(addprefix $(BLOCK_BUILD)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb))
+SCAN_ODB    ?= $(if $(SCAN_STAGES),$(firstword $(shell ls -t $(SCAN_STAGES))))
 SCAN_BREAK ?=
 
 scan-shift:
