@@ -32,3 +32,6 @@ views-a,2026-12-25,8f78757,views,7.95,0.0,3.72,,,,,,make views views-check views
 eco-revb,2026-12-25,5490675,eco,7.9,0.0,3.7,0,0,48087,6531.9,56.4,GOOD_MASK_B ECO on the frozen base's routed database: 131 cells added (100 by the edit and 31 delay cells) 0 moved 0 resized 214 nets rerouted; byp_kill slack at SS 276.2/276.0/163.9/197.2 to 239.5/249.2/162.7/110.8 ps in pipes 0 to 3
 signoff-revb,2026-12-25,7a15c45,signoff,7.92,0.0,3.72,0,0,48087,6531.9,56.4,SIGNOFF PASS rbu_eco 30 passed (equiv and rtl against revision B; frozen with the 20 new flops excepted; cells_moved 0); scan shift 8 chains of 845/845/843/845/850/842/842/60; xcheck on revision B's RTL; recorded in runs/signoff.csv
 release-base,2026-12-25,b158d11,signoff,7.95,0.0,3.72,0,0,47956,6514.9,56.4,signoff run --release on the base: SIGNOFF PASS rbu 30 passed (record compared)
+release-1.0,2026-12-25,b33a02c,signoff,7.95,0.0,3.72,0,0,47956,6514.9,56.4,signoff run --release on both configurations: SIGNOFF PASS rbu 30 passed and SIGNOFF PASS rbu_eco 31 passed (revision B: 48087 cells; +7.92 ps setup)
+ci-clone-4,2026-12-25,06693a5,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME: 10 passed 1 failed (scan-shift took /dev/null as the newest database); fixed in b33a02c
+ci-clone-5,2026-12-25,b33a02c,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at 8 threads: 11 passed 0 failed in 15.6 minutes

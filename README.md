@@ -12,7 +12,7 @@ Both revisions are **signed off**. Revision A, the base, gave `SIGNOFF PASS rbu:
 (`runs/signoff.rst`), and revision B, which adds the second good-color mask GOOD_MASK_B as a functional ECO on the
 base's routed database, gave `SIGNOFF PASS rbu_eco: 30 passed` in `make eco-signoff` (`runs/eco-revb.rst`).
 `signoff/pending` is empty. The RTL is frozen at `REPLAY_DEPTH` 41 with its outline (a 102.816 x 205.2 um die), and
-the base layout is frozen as `make signoff` rebuilds it from commit 83637e9. Release 1.0 is commit 06693a5, on which
+the base layout is frozen as `make signoff` rebuilds it from commit 83637e9. Release 1.0 is commit b33a02c, on which
 `signoff run --release` passed for both configurations (`runs/release.rst`).
 
 ## Targets and results
