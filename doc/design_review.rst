@@ -167,7 +167,7 @@ given the requirements, the specification, the interface and the ECO plan.
    * - B5
      - The ECO plan estimated two more gate levels on the kill path. The path from ``mask_b_copy`` gains four stages
        (INV, OA22, NAND2, OA21) ahead of the base's inverter, and pipe 3's copy flops stand on the leaf of its
-       ``mask_copy``, 37 um from its tester, so pipe 3 loses about 87 ps of its 197 ps.
+       ``mask_copy``, 37 um from its tester, so pipe 3 loses 86 ps of its 197 ps.
      - low
      - The plan in ``doc/spec.rst`` gives the measured stages and the slack of every pipe before and after. The
        requirement that new flops join their register's leaf is kept, since the slack stays positive.
