@@ -51,7 +51,7 @@ model:
 	$(MAKE) -C models
 
 help:
-	@echo "make synth | floorplan | global-place | place | ci | bench | mutants | coverage | early | check-floorplan | vt-mix | model"
+	@echo "make synth | floorplan | global-place | place | ci | bench | bench-depths | mutants | coverage | early | check-floorplan | vt-mix | model"
 	@echo "     ci-flow | flow-selftest | flow-image | flow-congestion | flow-clean"
 	@echo "variables: REPLAY_DEPTH=$(REPLAY_DEPTH) CORE_UTILIZATION=$(CORE_UTILIZATION) THREADS=$(THREADS)"
 
@@ -71,3 +71,6 @@ include flow/views.mk
 
 # layout pictures, margins per path group, and the bad inputs of the floorplan check
 include scripts/records.mk
+
+# bench at the accepted replay-queue depths
+include tb/depths.mk

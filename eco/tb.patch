@@ -304,7 +304,7 @@ diff -ruN a/tb/rbu_tb.sv b/tb/rbu_tb.sv
        step();
      end
      wait_flush_done();
-@@ -2666,7 +2674,7 @@
+@@ -2668,7 +2676,7 @@
          if (p == lane)
            present(p, bad_ref(object_on(numbers[k])), V_REPLAY, F_WRITEBACK);
          else
@@ -313,7 +313,7 @@ diff -ruN a/tb/rbu_tb.sv b/tb/rbu_tb.sv
                                object_on(numbers[k])), V_TRAP);
        if (k == release_at)
          fill_allow = 1;
-@@ -3018,9 +3026,10 @@
+@@ -3020,9 +3028,10 @@
  
      // register writes under load
      for (int k = 0; k < 40; k++) begin
@@ -325,7 +325,7 @@ diff -ruN a/tb/rbu_tb.sv b/tb/rbu_tb.sv
          default: axi_write(REG_CTRL, 32'(($urandom % 4) != 0));
        endcase
        step($urandom % 12);
-@@ -3124,7 +3133,7 @@
+@@ -3126,7 +3135,7 @@
        hot_tags = $urandom % 2;
        traffic_on = 1;
        step(100 + $urandom % 200);
@@ -334,7 +334,7 @@ diff -ruN a/tb/rbu_tb.sv b/tb/rbu_tb.sv
          0: axi_write(REG_GOOD_MASK, 32'($urandom % 16));
          1: axi_write(REG_FLUSH, 32'($urandom % 4));
          2: read_status(data);
-@@ -3132,12 +3141,201 @@
+@@ -3134,12 +3143,201 @@
            memory.set_page(reloc_pages[$urandom % 8], page($urandom % 4, $urandom % 2));
            memory.set_forward(warm_objects[$urandom % 256], relocated_to(39'({$urandom, $urandom})));
          end
@@ -536,7 +536,7 @@ diff -ruN a/tb/rbu_tb.sv b/tb/rbu_tb.sv
    // ---------------------------------------------------------------------------
    // Start
    // ---------------------------------------------------------------------------
-@@ -3191,6 +3389,7 @@
+@@ -3193,6 +3391,7 @@
        "axi": test_axi();
        "rob": test_rob();
        "random": test_random();

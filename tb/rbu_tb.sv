@@ -2341,6 +2341,8 @@ module rbu_tb;
 
   // Nothing can leave while fill requests are refused, so occupancy counts replays and
   // the first refusal gives the depth. Fill requests stay refused on return.
+  // The pages go round TLB sets 40 to 62, which leaves at most two to a set up to depth 48.
+  // A third page would evict one of them, and the full-queue run needs every page to hit again.
   task automatic infer_depth(output int depth);
     int replays = 0;
     depth = 0;
@@ -2351,7 +2353,7 @@ module rbu_tb;
     watched_replays.delete();
     watched_pages.delete();
     for (int k = 0; k < 60 && first_trap_c0 == NEVER; k++) begin
-      present(k % 4, bad_ref(object_on(new_page(40 + k % 20))));
+      present(k % 4, bad_ref(object_on(new_page(40 + k % 23))));
       step();
     end
     step(6);
