@@ -3,19 +3,32 @@
 set_units -time ps -capacitance fF
 
 # Clocks
-create_clock -name clk -period 1111 [get_ports clk]
-create_clock -name axi_clk -period 2222 [get_ports axi_clk]
+# Shift mode runs both clocks at the 100 MHz scan clock.
+set shift [expr {$::env(CHECK_MODE) eq "shift"}]
+create_clock -name clk -period [expr {$shift ? 10000 : 1111}] [get_ports clk]
+create_clock -name axi_clk -period [expr {$shift ? 10000 : 2222}] [get_ports axi_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-set_case_analysis 0 [get_ports scan_en]
+# The shift models leave scan_en live, timed at both clocks.
+if {$shift} {
+  set_input_delay 0 -clock clk [get_ports scan_en]
+  set_input_delay 0 -clock axi_clk -add_delay [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Boundary
-set_load 10 [all_outputs]
+set_load $::env(CHECK_LOAD_FF) [all_outputs]
 set data_inputs [get_ports {ld_* wb_ready fill_req_ready fill_rsp_* rst_n axi_rst_n scan_en scan_in* s_axi_*}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+# slew=PS stands for a driver: that transition at every data input, with no driver delay
+if {[string match slew=* $::env(CHECK_DRIVER)]} {
+  set_input_transition [string range $::env(CHECK_DRIVER) 5 end] $data_inputs
+} else {
+  set_driving_cell -lib_cell $::env(CHECK_DRIVER) -pin Y $data_inputs
+}
 
 # Ports
 # Delays of zero leave each port's slack equal to its own arc. Chain 7 is on axi_clk.

@@ -22,6 +22,11 @@ if {$::env(CHECK_DERATE)} {
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
 }
+if {$side eq "model" && $::env(CHECK_DERATE)} {
+  # The models carry the block's OCV in their arcs, so the instance is not derated again.
+  set_timing_derate -cell_delay -early 1.0 [get_cells u_rbu]
+  set_timing_derate -cell_delay -late 1.0 [get_cells u_rbu]
+}
 if {$side eq "flat"} {
   # The SRAM macros have a typical view only, so they take 10% as in sign-off.
   if {$::env(CHECK_DERATE)} {
@@ -50,4 +55,12 @@ close $handle
 set handle [open $::env(CHECK_OUT).latency w]
 puts $handle $latency
 close $handle
+
+# slew at the block's pins from the wrapper's driver
+if {$side eq "model"} {
+  set pin [get_pins {u_rbu/ld_valid[0]}]
+} else {
+  set pin [get_ports {ld_valid[0]}]
+}
+puts "views_check: slew at ld_valid\[0\] [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]"
 puts "views_check: $side $corner [llength [get_ports *]] ports"

@@ -114,8 +114,8 @@ names = [
 ]
 reason = "fill responses use bits 41:0 only, registers are decoded on address bits 11:2, and no writable register has bits above 17, so byte lane 3 and data bits 31:18 are never stored"
 
-# Hand-off views: the committed abstract and timing models must equal the ones that make views
-# builds from this layout
+# Hand-off views: the committed abstract and the timing models of both modes (rbu_CORNER and
+# rbu_shift_CORNER, each with its early twin) must equal the ones that make views builds from this layout
 [[rebuilt]]
 committed = "views/rbu/rbu.lef"
 built = "build/rbu/views/rbu.lef"

@@ -127,7 +127,7 @@ names = [
 ]
 reason = "fill responses use bits 41:0 only, registers are decoded on address bits 11:2, and no writable register has bits above 17, so byte lane 3 and data bits 31:18 are never stored"
 
-# Hand-off views of revision B
+# Hand-off views of revision B: the abstract and the timing models of both modes
 [[rebuilt]]
 committed = "views/revb/rbu.lef"
 built = "build/revb/views/rbu.lef"

@@ -33,6 +33,15 @@ $PYTHON scripts/views_check.py --views "$cases/edited_arc" --spef "$VIEWS_SPEF" 
   --corners SS --sta "$STA" > "$cases/edited_arc.log" 2>&1
 expect edited_arc "finding SS ld_value[17] setup rise" "$cases/edited_arc.log" $?
 
+# models: the setup arcs as write_timing_model leaves them, without OCV
+mkdir -p "$cases/no_ocv"
+ln -s "$(realpath "$views/rbu.v")" "$cases/no_ocv/rbu.v"
+cp "$views/rbu_ss.lib.raw" "$cases/no_ocv/rbu_ss.lib"
+cp "$views/rbu_ss_early.lib" "$cases/no_ocv/"
+$PYTHON scripts/views_check.py --views "$cases/no_ocv" --spef "$VIEWS_SPEF" --out "$cases/no_ocv/check" \
+  --corners SS --sta "$STA" > "$cases/no_ocv.log" 2>&1
+expect no_ocv "setup rise: +" "$cases/no_ocv.log" $?
+
 # constraints: the source SDC, which still calls the sign-off helper
 mkdir -p "$cases/sdc_unresolved"
 ln -s "$(realpath "$views/rbu.v")" "$cases/sdc_unresolved/rbu.v"
