@@ -74,3 +74,6 @@ include scripts/records.mk
 
 # bench at the accepted replay-queue depths
 include tb/depths.mk
+
+# trial of the abstract in a one-instance top
+include scripts/abstract.mk
