@@ -17,8 +17,29 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CONFIG       := signoff/rbu.toml
 
-.PHONY: all help ci bench mutants coverage early check-floorplan vt-mix model
+.PHONY: all help ci bench mutants coverage early check-floorplan vt-mix model signoff
 all: place
+
+# Both revisions from a clean checkout: revision A to GDS, revision B's ECO on
+# A's routed database, then each revision's sign-off and our own checks. The
+# two halves run side by side once A is routed.
+REVISION_LOGS := $(BLOCK_BUILD)/logs $(BUILD)/revb/logs
+
+signoff:
+	@rm -f $(addsuffix /signoff.log,$(REVISION_LOGS)) $(addsuffix /checks.txt,$(REVISION_LOGS)); \
+	start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory postroute || status=1; \
+	if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory -k -j 2 base-signoff eco-signoff || status=1; fi; \
+	echo "=== both revisions in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	for logs in $(REVISION_LOGS); do \
+	  echo "--- own checks, $$logs"; cat $$logs/checks.txt 2>/dev/null || { echo "no checks.txt"; status=1; }; \
+	done; \
+	for logs in $(REVISION_LOGS); do \
+	  verdict=$$(grep -h "^SIGNOFF " $$logs/signoff.log 2>/dev/null | tail -1); \
+	  echo "$${verdict:-no sign-off verdict in $$logs/signoff.log}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
 
 # the checks that CI runs on every landing
 ci:

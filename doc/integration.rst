@@ -9,7 +9,9 @@ reference back to the ROB later. It is a flat ASAP7 hard block of about 48,000 c
 
 Figures marked ``signoff-base`` come from the sign-off run recorded in ``runs/signoff.rst``. Figures marked ``views-a``
 come from ``make views`` and ``make views-check`` on the final database of revision A, whose timing is the same as
-``signoff-base`` (worst setup +7.95 ps at SS, worst hold +3.72 ps at FF).
+``signoff-base`` (worst setup +7.95 ps at SS, worst hold +3.72 ps at FF). Figures marked ``views-ocv`` come from the
+timing models with OCV and their check on both revisions, and ``abstract-a`` and ``abstract-b`` from
+``make abstract-check`` on each revision's abstract (``runs/views-ocv.rst``).
 
 Revisions
 ---------
@@ -94,7 +96,8 @@ The block has no shape of any kind in a band (``check_m7_bands.py`` on the GDS, 
 blocks M7 everywhere else, and its obstruction stops 0.088 um outside the outermost track of each band, which is half
 a minimum wire and the 0.072 um spacing that the technology LEF asks next to a wide shape. So a minimum-width bus wire
 can use every reserved track, the outermost ones included. Every M7 shape of the block's GDS lies under that
-obstruction (``views-a``). M1 to M6 are blocked over the whole outline, and M8 and M9 are free.
+obstruction (``views-a``). M1 to M6 are blocked over the whole outline except an opening in front of every
+signal pin on its layer, and M8 and M9 are free.
 
 Clocks
 ------
@@ -114,24 +117,25 @@ and the register read-back) are timed inside the block on that assumption, and a
 the two pins comes off their slack. Inside the block ``axi_clk`` is balanced to ``clk``'s mean arrival within half a
 buffer.
 
-The insertion delay runs from the clock pin to the register clock pins. The table gives the earliest and latest
-register from the timing models (``views-a``, rising edge) and the mean over ``clk``'s registers (``signoff-base``).
+The insertion delay runs from the clock pin to the register clock pins. The table gives the earliest register with
+the early derate and the latest with the late derate, from the timing models (``views-ocv``, rising edge), and the
+mean over ``clk``'s registers without derates (``signoff-base``).
 
 ======  =====================  =====================  ======================
 Corner  ``clk`` min to max     ``axi_clk`` min to     ``clk`` mean
                                max
 ======  =====================  =====================  ======================
-SS      282 to 409 ps          379 to 399 ps          383 ps
-TT      217 to 313 ps          283 to 296 ps          285 ps
-FF      179 to 263 ps          228 to 238 ps          229 ps
+SS      268 to 429 ps          360 to 418 ps          383 ps
+TT      206 to 329 ps          269 to 311 ps          285 ps
+FF      170 to 277 ps          217 to 250 ps          229 ps
 ======  =====================  =====================  ======================
 
 Every port budget of the specification counts from the mean clock arrival at the block's registers, not from the
 clock pin. The registers that drive or capture the ports lie within 50.7 ps of that mean at SS (``signoff-base``,
 limit 5% of the period). For the budgets to hold, the chip's registers that talk to the block must be clocked at the
 block's mean arrival, so the chip tree has to treat ``clk`` and ``axi_clk`` of each copy as sinks with an insertion
-delay equal to the mean above (383 ps at SS) and balance its own sinks against that. The spread from 282 to 409 ps is
-inside the block and is already counted in its timing.
+delay equal to the mean above (383 ps at SS) and balance its own sinks against that. The spread from 282 to 409 ps
+without derates is inside the block and is already counted in its timing.
 
 Resets
 ------
@@ -213,9 +217,12 @@ File                   Contents
 =====================  ==========================================================================================
 ``rbu.gds``            the layout. The SRAM macros are empty cells, since the kit has no layout for them
 ``rbu.lef``            abstract with the pins and supply straps, and M1 to M7 blocked except the nine bands on M7
+                       and an opening in front of every signal pin
 ``rbu_ss.lib``,        timing models of the functional mode at SS, TT and FF, each written with that corner alone
 ``rbu_tt.lib``,        loaded. Setup and hold arcs at the inputs, clock-to-output arcs at the late arrival,
-``rbu_ff.lib``         insertion delay of both clocks
+``rbu_ff.lib``         insertion delay of both clocks, all with the specification's 5% OCV
+``rbu_shift_ss.lib``,  timing models of shift mode at SS and FF, from ``rbu.shift.sdc`` with ``scan_en`` timed
+``rbu_shift_ff.lib``
 ``rbu_*_early.lib``    the same with clock-to-output at the early arrival, for hold at the chip level
 ``rbu.v``              netlist without supply pins, fillers and taps left out
 ``rbu.pg.v``           netlist with supply pins and every cell, for LVS
@@ -231,36 +238,166 @@ ports. The hand-off SDC files time the block flat with ``rbu.v`` and ``rbu.spef`
 OpenSTA session with no sign-off helper and must constrain every endpoint and reproduce the worst slack of the
 session that wrote it (+7.95 ps setup at SS and +3.72 ps hold at FF in ``func``, ``views-a``).
 
-``make views-check`` times the block through the models, in a wrapper that holds one instance, and through its own
-netlist and extraction, with every port delay at 0 against its clock. It compares setup through the late model and
-hold through the early one, for a rising and a falling edge at every port, and the insertion delay of both clocks, at
-SS and FF. It fails when any figure differs by more than 5 ps, when a port is timed on one side only, or when nothing
-could be compared. ``make views-cases`` runs each check of the views on a bad input in ``tests/cases/views/`` and
-fails unless each check fails there with its own message.
+Timing models
+~~~~~~~~~~~~~
 
-=========  =================================  ============================
-Corner     Largest difference, model minus    Ports
-           netlist (``views-a``)
-=========  =================================  ============================
-SS         +3.9 ps (setup at the inputs)      714 port bits, every group
-FF         +1.7 ps (setup at the inputs)
-=========  =================================  ============================
+The models carry the specification's 5% OCV in their arcs. Setup arcs take late data against an early clock, hold
+arcs early data against a late clock, and the late and early models give the late and the early clock-to-output.
+The insertion delay is the early figure for the earliest register and the late one for the latest, as flat timing
+reads it. ``write_timing_model`` sets derates aside, so we write the arcs without them first. A second session
+(``flow/scripts/views_ocv.tcl``) then times the block flat with every port delay counted from the ideal clock, once
+with the derates of the hand-off SDC (5% on cells and nets, 10% on the SRAM macros) and once without, and
+``scripts/views_model_lib.py`` moves each arc by the slack that the derates take from its port. A clock-to-output
+table keeps its shape, with its slope over the load scaled by 1.05 in the late model and 0.95 in the early one.
+
+The arcs are scalars. Setup arcs are measured at the slew that the specification's BUFx4 gives each input (about 10
+to 13 ps at SS), and hold arcs at an ideal slew, so a sharper edge leaves both pessimistic. Because the arcs already
+hold the block's OCV, the chip must not derate the block's instances again. Set a derate of 1.0 on each copy and keep
+the 5% on the chip's own cells and nets::
+
+    set_timing_derate -cell_delay -early 1.0 [get_cells {*/u_rbu}]
+    set_timing_derate -cell_delay -late 1.0 [get_cells {*/u_rbu}]
+
+The shift models are written from ``rbu.shift.sdc`` with ``scan_en`` given an input delay at both clocks in place of
+its case analysis, so that it gets setup and hold arcs to every scan flop and clock gate. With ``scan_en`` held at 1
+it would have no arc at all. Both clocks run at the 100 MHz scan clock there, and every port that shift mode times has
+its arcs, the scan ports on ``clk`` (chains 0 to 6) and ``axi_clk`` (chain 7) among them. The functional models serve
+functional timing, where ``scan_en`` is held at 0 and has no arc, and the shift models serve the chip's scan timing.
+
+``make views-check`` times the block through the models, in a wrapper that holds one instance, and through its own
+netlist and extraction, with every port delay at 0 against its clock, the 5% OCV on both sides, the specification's
+BUFx4 at each input and 10 fF at each output. It compares setup through the late model and hold through the early
+one, for a rising and a falling edge at every port, and the insertion delay of both clocks, at SS and FF, in both
+modes. It fails when any figure differs by more than 5 ps, when a port is timed on one side only, or when nothing
+could be compared. A positive difference below is the model's optimism.
+
+======  ======  ========  ====================  ====================  =====================
+Mode    Corner  Figures   Largest optimism      Largest pessimism     Revisions
+======  ======  ========  ====================  ====================  =====================
+func    SS      2,340     +1.5 ps (setup at     -3.2 ps (hold at      A and B alike
+                          the outputs)          the inputs)
+func    FF      2,340     +1.4 ps               -1.6 ps               A and B alike
+shift   SS      2,344     +1.5 ps               -3.2 ps               A and B alike
+shift   FF      2,344     +1.4 ps               -1.6 ps               A and B alike
+======  ======  ========  ====================  ====================  =====================
+
+Every port bit is compared (714, with the 107 unread inputs, the clocks and, in ``func``, ``scan_en`` counted but
+not timed), and both revisions pass in both modes (``views-ocv``). The optimism left is in the outputs'
+clock-to-output tables, whose slope is scaled rather than timed, and the pessimism in the hold arcs, which assume an
+ideal input edge.
+
+The functional models were also timed with a BUFx2 and a BUFx8 at each input, with 5 and 20 fF at each output, and
+with an ideal driver giving an 18 ps and a 25 ps edge (reported, not judged, revision A, ``views-ocv``). The slew is
+the one at ``ld_valid[0]``.
+
+=================  ==========  ===============  ==========  ===========  ================
+Input              Output      Slew at the      Largest     Largest      Figures beyond
+                   load        pin, SS          optimism    pessimism    5 ps
+=================  ==========  ===============  ==========  ===========  ================
+BUFx4              10 fF       12.7 ps          +1.5 ps     -3.2 ps      0
+BUFx2              10 fF       9.2 ps           +1.5 ps     -3.3 ps      0
+BUFx8              10 fF       11.9 ps          +1.5 ps     -3.0 ps      0
+BUFx4              5 fF        12.7 ps          +0.8 ps     -3.2 ps      0
+BUFx4              20 fF       12.7 ps          +3.0 ps     -3.2 ps      0
+18 ps edge         10 fF       18.0 ps          +3.2 ps     -5.1 ps      11 (hold)
+25 ps edge         10 fF       25.0 ps          +4.9 ps     -6.9 ps      1,185
+=================  ==========  ===============  ==========  ===========  ================
+
+So the models hold within 5 ps for input edges from 9 to about 17 ps at the block's pins and output loads from 5
+to 20 fF. A slower edge makes the hold arcs more pessimistic and the setup arcs slightly optimistic. At 18 ps, 11 hold
+figures of the AXI inputs are 5.1 ps pessimistic, and at 25 ps the error reaches 6.9 ps. A chip that drives the
+block with a slower edge should time those ports flat. The clock-to-output tables reach from 1.4 to 92 fF, so a load beyond
+20 fF moves along the table, but the hold side of a heavier load was not compared. ``make views-cases`` runs each
+check of the views on a bad input in ``tests/cases/views/`` and fails unless each check fails there with its own
+message, among them the models as ``write_timing_model`` leaves them, which the check finds optimistic.
+
+Trial of the abstract
+~~~~~~~~~~~~~~~~~~~~~
+
+We try the abstract the way the chip will use it, in a top that holds one instance of ``rbu`` and nothing else.
+``make abstract-check`` builds that top around ``views/rbu/rbu.lef`` and ``views/revb/rbu.lef`` in turn (the
+variable ``ABSTRACT_LEFS`` names others) and routes it with OpenROAD's global and detailed router on M2 to M7, with 4
+threads, as the block itself is routed.
+
+The die is 125.856 x 228.24 um, and the block is placed fixed at (11.52, 11.52) um. That margin is a multiple of
+every pitch from M1 to M8, so the block's pins and bands land on the top's own tracks. The top contains:
+
+- one top pin for each of the 714 signal pins, on the same layer and the same edge, with a net between the two
+- one bus net on every reserved M7 track, 576 in all, between M7 pins on the north and south edges of the die
+- a chip grid of horizontal M8 straps, 0.48 um wide every 10.8 um with VDD and VSS 2 um apart, which pdngen joins
+  to the block's M7 straps with V7 arrays
+
+The pins that the block must have are taken from the timing model beside the LEF (``rbu_ss.lib``), so a pin that is
+missing from the abstract is caught. The run fails on any of the following.
+
+==========================  =======================================================================================
+Item                        Rule
+==========================  =======================================================================================
+pins                        every pin of the timing model is in the abstract, and its net runs in one piece from
+                            the top pin to the block pin
+pin openings                no signal pin lies under an obstruction of its own layer
+routing                     no net unrouted, zero router violations
+obstructions                no routed shape of the top overlaps an obstruction of the abstract on its layer, except
+                            inside the block pin that the net connects to
+bands                       in every band, each of the 64 bus nets has one M7 wire inside the band that spans the
+                            block's full height
+supplies                    every VDD and VSS strap of the block takes V7 vias of its own net and none of the
+                            other, no supply via lies in a band, and ``check_power_grid`` finds each net connected
+obstruction layers          the abstract has no obstruction on a layer that carries no routing
+==========================  =======================================================================================
+
+OpenROAD's global router merges a macro's obstructions on one layer into their bounding box, so it sees M7 closed over
+the whole block and sends every bus net around it. In the trial a bus net whose track the abstract leaves open gets
+its own gcell column on M7 as its route guide, and the detailed router then has to fit the wire between the
+abstract's real obstructions. A net whose track is blocked keeps the global router's detour and counts as a miss.
+The chip will meet the same behaviour when it routes the L2 buses, so it must guide them onto their tracks in the
+same way, or route them before the global router runs.
+
+The abstract leaves an opening on its layer in front of every signal pin. The obstruction stays 0.072 um away from
+the pin's sides and its inner end, which is the spacing that the technology LEF asks next to a wide shape, so a
+minimum wire reaches the pin straight from outside the block edge. ``views_lef.py`` checks each opening against the
+GDS, where it may hold only the pin and the block's own wire leaving it. The supply straps stay under the M7
+obstruction, because the chip grid reaches them from above. The abstract carries obstructions on M1 to M7 only.
+
+=========================  ===================================  ===================================
+Figure                     Revision A (``abstract-a``)          Revision B (``abstract-b``)
+=========================  ===================================  ===================================
+pins connected             714 of 714                           714 of 714
+bands crossed              9 of 9 (576 of 576 bus nets)         9 of 9 (576 of 576 bus nets)
+router violations          0                                    0
+shapes on an obstruction   0                                    0
+supply straps joined       16 of 16 (304 V7 arrays)             16 of 16 (304 V7 arrays)
+run time                   126 s                                128 s
+=========================  ===================================  ===================================
+
+The whole target takes about 4 minutes for both revisions. Note that the trial routes the top only, so it says
+nothing about timing across the block's edge.
+
+The abstract that was committed before these openings, which blocked M1 to M6 over the whole outline and listed the
+Vt implant layers as obstructions, failed the trial on two items only. All 714 signal pins lay under the obstruction
+of their layer, and the LVTN, LVTP, SLVTN and SLVTP obstructions were reported. OpenROAD's detailed router still
+reached every pin of that abstract with zero violations, so the openings matter to other readers of the LEF rather
+than to this router.
+
+``make abstract-cases`` runs the trial on two bad abstracts made from the first LEF by the scripts in
+``tests/cases/abstract/``, and ``views_lef.py`` on a GDS with a foreign wire in a pin's opening. It fails unless each
+run fails with its own message.
+
+==================  ==========================================  ==================================================
+Case                Bad input                                   Expected failure
+==================  ==========================================  ==================================================
+``band_closed``     an M7 obstruction over band 3               band 3: 0 of 64 bus nets cross the block on M7
+``pin_removed``     ``byp_kill[2]`` left out of the abstract    the pin is not in the abstract
+``shape_at_pin``    an M4 wire 0.02 um beyond ``byp_kill[0]``   shapes of other nets in the pins' openings
+==================  ==========================================  ==================================================
 
 Known limits
 ------------
 
 - The SRAM macros have a typical view only. Sign-off and the views derate them by 10% at every corner, and every
   figure through a macro is an estimate.
-- The models carry no on-chip variation on their input arcs, because ``write_timing_model`` sets the derates aside
-  while it writes them. With the specification's 5% OCV applied on both sides (``make views-check-ocv``), the
-  outputs still agree within 0.6 ps, but the models are optimistic at the inputs by up to 37.6 ps at SS and 21.0 ps
-  at FF, in setup and in hold, and their insertion delay takes no derate (``views-a``). The chip must either keep that
-  margin on paths into the block or time the block flat with the hand-off SDC, netlist and extraction.
-- The model arcs are scalars, so they do not follow the slew at an input or at the clock pins. With the
-  specification's BUFx4 driving each input, the models are up to 3.9 ps optimistic in setup and 3.3 ps pessimistic
-  in hold (``views-a``).
-- The models are of the functional mode only. ``scan_en`` is held at 0 there and has no arc, so the chip treats it
-  as a static signal in functional timing. Shift timing uses ``rbu.shift.sdc`` with the netlist.
+- The models carry the block's OCV, so a chip run that also derates the block's instances counts it twice and
+  is pessimistic by about 5% of each arc.
 - OpenSTA's view of the kit's clock gate passes no rising edge while its SE input is held at 1, which leaves every
   gated register untimed in shift mode. The views' own checks read a run-time copy of the sequential Liberty with that
   condition removed, as sign-off does, and a chip run in OpenSTA needs the same.

@@ -90,28 +90,31 @@ $(ECO_BUILD)/final.gds: $(ECO_SIGS)/eco_gds.sig
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@)
 	@tail -3 $(ECO_BUILD)/logs/6_gds.log
 
-# Sign-off of revision B and the project's own checks on its final database.
-# Every check runs, and the target fails if any did.
+# Sign-off of revision B and the project's own checks on its final database and views
+ECO_VIEWS := VIEWS_FROM=$(ECO_BUILD) VIEWS_SPEF=$(ECO_BUILD)/5_eco.spef VIEWS_CONFIG=$(ECO_CONFIG)
+
 eco-signoff: $(ECO_BUILD)/final.gds revb-synth
 	@mkdir -p $(ECO_BUILD)/logs
-	@status=0; \
-	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_BUILD) VIEWS_SPEF=$(ECO_BUILD)/5_eco.spef \
-	  VIEWS_CONFIG=$(ECO_CONFIG) || status=1; \
+	@$(call own_checks_init,$(ECO_BUILD)/logs/checks.txt); \
+	$(MAKE) --no-print-directory views $(ECO_VIEWS); note views $$?; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/revb 2>&1 \
-	  | tee $(ECO_BUILD)/logs/signoff.log || status=1; \
+	  | tee $(ECO_BUILD)/logs/signoff.log; note signoff $$?; \
 	ODB=$(ECO_BUILD)/6_final.odb FLOORPLAN_ODB=$(dir $(BASE_ODB))2_floorplan.odb \
 	  CORE_UTILIZATION=$(CORE_UTILIZATION) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 \
-	  | tee $(ECO_BUILD)/logs/check_floorplan.log || status=1; \
+	  | tee $(ECO_BUILD)/logs/check_floorplan.log; note check-floorplan $$?; \
 	ODB=$(ECO_BUILD)/6_final.odb $(OPENROAD) -exit -no_init scripts/vt_mix.tcl 2>&1 \
-	  | tee $(ECO_BUILD)/logs/vt_mix.log || status=1; \
+	  | tee $(ECO_BUILD)/logs/vt_mix.log; note vt-mix $$?; \
 	$(PYTHON_EXE) scripts/check_m7_bands.py $(ECO_BUILD)/final.gds --top $(DESIGN) 2>&1 \
-	  | tee $(ECO_BUILD)/logs/check_m7_bands.log || status=1; \
+	  | tee $(ECO_BUILD)/logs/check_m7_bands.log; note m7-bands $$?; \
 	ODB=$(ECO_BUILD)/6_final.odb START_ODB=$(BASE_ODB) $(OPENROAD) -exit -no_init scripts/check_macros_frozen.tcl 2>&1 \
-	  | tee $(ECO_BUILD)/logs/check_macros_frozen.log || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_BUILD)/6_final.odb SCAN_DIR=$(ECO_BUILD)/scan || status=1; \
-	$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(ECO_JSON) XCHECK_DIR=$(ECO_BUILD)/xcheck || status=1; \
-	exit $$status
+	  | tee $(ECO_BUILD)/logs/check_macros_frozen.log; note macros-frozen $$?; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_BUILD)/6_final.odb SCAN_DIR=$(ECO_BUILD)/scan; note scan-shift $$?; \
+	$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(ECO_JSON) XCHECK_DIR=$(ECO_BUILD)/xcheck; note xcheck $$?; \
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS) 2>&1 | tee $(ECO_BUILD)/logs/views_check.log; note views-check $$?; \
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_LEFS=$(ECO_BUILD)/views/$(DESIGN).lef ABSTRACT_DIR=$(BUILD)/abstract/revb 2>&1 \
+	  | tee $(ECO_BUILD)/logs/abstract_check.log; note abstract-check $$?; \
+	cat $(ECO_BUILD)/logs/checks.txt; exit $$status
 
 # The macro check must fail on a copy of the final database with moved macros.
 eco-cases: $(ECO_BUILD)/6_final.odb

@@ -224,7 +224,7 @@ export FLOW_POSTROUTE_DRT_END_ITERATION=$(POSTROUTE_DRT_END_ITERATION)
 export FLOW_SHIFT_SDC=$(abspath $(SDC_SHIFT))
 export FLOW_FILL_CELLS=$(FILL_CELLS)
 
-.PHONY: cts route postroute finish gds signoff
+.PHONY: cts route postroute finish gds base-signoff
 
 cts:    $(BLOCK_BUILD)/4_cts.odb
 route:  $(BLOCK_BUILD)/5_route.odb
@@ -299,23 +299,34 @@ $(BLOCK_BUILD)/final.gds: $(SIGS)/gds.sig
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@)
 	@tail -3 $(FLOW_LOGS)/6_gds.log
 
-# The whole build to GDS, sign-off in both modes at every corner, and the
-# project's own checks. Every check runs, and the target fails if any did.
+# Revision A to GDS, its sign-off in both modes at every corner, and the
+# project's own checks on its final database and views. Every check runs,
+# each result goes to checks.txt, and the target fails if any failed.
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_CONFIG ?= signoff/rbu.toml
 SIGNOFF_ARGS   ?=
-signoff: $(BLOCK_BUILD)/final.gds
+
+# note NAME STATUS, inside a recipe that defines status and CHECKS
+define own_checks_init
+rm -f $(1); status=0; \
+note() { if [ "$$2" -eq 0 ]; then echo "$$1 pass" >> $(1); else echo "$$1 FAIL" >> $(1); status=1; fi; }
+endef
+
+base-signoff: $(BLOCK_BUILD)/final.gds
 	@mkdir -p $(FLOW_LOGS)
-	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_LOGS)/signoff.log || status=1; \
+	@$(call own_checks_init,$(FLOW_LOGS)/checks.txt); \
+	$(MAKE) --no-print-directory views; note views $$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_LOGS)/signoff.log; note signoff $$?; \
 	ODB=$(BLOCK_BUILD)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 \
-	  | tee $(FLOW_LOGS)/check_floorplan.log || status=1; \
+	  | tee $(FLOW_LOGS)/check_floorplan.log; note check-floorplan $$?; \
 	ODB=$(BLOCK_BUILD)/6_final.odb $(OPENROAD) -exit -no_init scripts/vt_mix.tcl 2>&1 \
-	  | tee $(FLOW_LOGS)/vt_mix.log || status=1; \
+	  | tee $(FLOW_LOGS)/vt_mix.log; note vt-mix $$?; \
 	$(PYTHON_EXE) scripts/check_m7_bands.py $(BLOCK_BUILD)/final.gds --top $(DESIGN) 2>&1 \
-	  | tee $(FLOW_LOGS)/check_m7_bands.log || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(BLOCK_BUILD)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
-	exit $$status
+	  | tee $(FLOW_LOGS)/check_m7_bands.log; note m7-bands $$?; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(BLOCK_BUILD)/6_final.odb; note scan-shift $$?; \
+	$(MAKE) --no-print-directory xcheck; note xcheck $$?; \
+	$(MAKE) --no-print-directory views-check 2>&1 | tee $(FLOW_LOGS)/views_check.log; note views-check $$?; \
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_LEFS=$(VIEWS_DIR)/$(DESIGN).lef ABSTRACT_DIR=$(BUILD)/abstract/rbu 2>&1 \
+	  | tee $(FLOW_LOGS)/abstract_check.log; note abstract-check $$?; \
+	cat $(FLOW_LOGS)/checks.txt; exit $$status

@@ -50,11 +50,17 @@ through the SRAM macros rest on their typical-only view and are estimates.
 | ECO: equivalence | proven against the changed RTL | | `equiv` and `rtl` pass against revision B |
 | scan chains | every flop on a chain | 8 chains, 5,952 flops | 8 chains, 5,972 flops |
 
-Closed and open: every target above is met in both revisions, and `signoff/pending` is empty. The weaknesses we know
-of are listed in the run records: the flow's own shift-mode figures read the kit's clock-gate view without
-sign-off's correction (`runs/signoff.rst`), the timing models carry no on-chip variation on their input arcs
-(`doc/integration.rst`), a rebuilt clock tree with 41% fewer hold buffers failed sign-off on `scan_en` slew and was
-not kept (`runs/clock-tree-rebuild.rst`), and the bench's full-queue run fails at depth 48 (`tb/plan.rst`).
+Closed and open: every target above is met in both revisions, and `signoff/pending` is empty. The hand-off timing
+models carry the specification's 5% OCV and agree with the block's own netlist within 5 ps in both modes and both
+revisions (`doc/integration.rst`), the abstract routes in a one-instance top with every pin reached and every M7 band
+crossed, and the bench passes at every accepted depth (`make bench-depths`). The weaknesses we know of: the flow's own
+shift-mode figures read the kit's clock-gate view without sign-off's correction (`runs/signoff.rst`), the models'
+scalar input arcs hold within 5 ps only for input edges up to about 17 ps, the trial top must guide the L2 buses onto
+their tracks because OpenROAD's global router sees M7 closed over the whole block, two items of the abstract trial
+(shapes over an obstruction, supply connection) have no bad input that fails them yet (`runs/views-ocv.rst`), a
+rebuilt clock tree with 41% fewer hold buffers failed sign-off on `scan_en` slew and was not kept
+(`runs/clock-tree-rebuild.rst`), and within one bench run a queue one entry shallower than `REPLAY_DEPTH` cannot be
+told from a one-entry error in admission, which only `make bench-depths` catches (`tb/plan.rst`).
 
 ## Tools
 
@@ -78,14 +84,17 @@ Its last line counts the steps that passed and failed.
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `postroute`, `finish`, `gds` | flow stages, each saving a database under `build/rbu/` |
-| `make signoff` | rebuilds the block to GDS and runs the whole sign-off with our own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | rebuilds both revisions from a clean checkout to GDS, revision B's ECO included, runs `signoff run` on `signoff/rbu.toml` and `signoff/rbu_eco.toml` and every own check on each final database and its views, prints both verdict lines last, and fails if either revision fails |
+| `make base-signoff` | revision A alone: its build to GDS, its views, its sign-off and our own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make scan-shift`, `xcheck` | scan shift through every chain, and the four-state reset simulation |
 | `make bench`, `mutants`, `coverage` | sign-off's function checks on the RTL |
 | `make early`, `check-floorplan`, `vt-mix` | checks on the placed database |
 | `make revb-src`, `revb-bench`, `revb-mutants`, `revb-coverage` | revision B's sources from `eco/` and sign-off's function checks on them |
 | `make revb-synth`, `eco`, `eco-finish`, `eco-gds` | revision B: its synthesis for equivalence, the ECO on the base's routed database, fill and GDS under `build/revb/` |
-| `make eco-signoff` | revision B's views, its whole sign-off (`signoff/rbu_eco.toml`) and our own checks on its final database |
-| `make views`, `views-check`, `views-save` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), their check against the netlist, and the committed copy in `views/` |
+| `make eco-signoff` | revision B alone: its views, its whole sign-off (`signoff/rbu_eco.toml`) and our own checks on its final database |
+| `make views`, `views-check`, `views-save` | hand-off views (GDS, LEF, Liberty with OCV for `func` at SS, TT and FF and for `shift` at SS and FF, netlists, SPEF, SDC per mode), their check against the netlist, and the committed copy in `views/` |
+| `make abstract-check`, `abstract-cases` | the abstract routed in a one-instance top, and the same check on its bad inputs |
+| `make bench-depths` | the whole bench on the RTL at `REPLAY_DEPTH` 24, 32, 41 and 48 (outside CI) |
 | `make pictures`, `margins` | the layout pictures in `runs/`, and the worst slack of every path group at every corner |
 | `make model` | the two Murphi models of the replay, fill and flush rules (outside CI) |
 | `make flow-congestion`, `flow-image` | global-routing estimate and a layout picture |
