@@ -8,12 +8,12 @@ when the page is relocating, and writes the corrected reference back to the ROB.
 
 ![Final layout of the base revision, every cell colored by its unit: the four pipe slices in blue along the west pins beside their TLB macros, the replay queue in orange, the correction pipeline in green, the miss registers in red, the forwarding-cache macros outlined](runs/layout_final.png)
 
-Both revisions are **signed off**. Revision A, the base, gave `SIGNOFF PASS rbu: 29 passed` in `make signoff`
-(`runs/signoff.rst`), and revision B, which adds the second good-color mask GOOD_MASK_B as a functional ECO on the
-base's routed database, gave `SIGNOFF PASS rbu_eco: 30 passed` in `make eco-signoff` (`runs/eco-revb.rst`).
-`signoff/pending` is empty. The RTL is frozen at `REPLAY_DEPTH` 41 with its outline (a 102.816 x 205.2 um die), and
-the base layout is frozen as `make signoff` rebuilds it from commit 83637e9. Release 1.0 is commit b33a02c, on which
-`signoff run --release` passed for both configurations (`runs/release.rst`).
+Both revisions are **signed off**. Revision A, the base, gave `SIGNOFF PASS rbu: 29 passed` (`runs/signoff.rst`),
+and revision B, which adds the second good-color mask GOOD_MASK_B as a functional ECO on the base's routed database,
+gave `SIGNOFF PASS rbu_eco: 30 passed` (`runs/eco-revb.rst`). `make signoff` rebuilds both from a clean checkout and
+runs both sign-offs with our own checks. `signoff/pending` is empty. The RTL is frozen at `REPLAY_DEPTH` 41 with its
+outline (a 102.816 x 205.2 um die), and the base layout is frozen as `make signoff` rebuilds it from commit 83637e9.
+Release 1.0 is commit b33a02c (`runs/release.rst`).
 
 ## Targets and results
 
