@@ -177,7 +177,8 @@ Chains   Ports                       Clock           Flops
 The chains hold 5,952 flops, and the longest has 842 (``signoff-base``, where ``make scan-shift`` shifted a pattern
 through every chain in 1,748 cycles). Every scan flop is an SDFH with an inverting output, so the data is inverted at
 every stage. The specification's shift budgets are 3 ns each way at every data and scan port, counted from the mean
-clock arrival as in functional mode.
+clock arrival as in functional mode. The shift models (``rbu_shift_ss.lib``, ``rbu_shift_ff.lib``) carry these ports
+and ``scan_en`` for the chip's scan timing, as described under the views below.
 
 Power
 -----

@@ -1,5 +1,77 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 holds the same two databases as release 1.0 and changes the hand-off and the build around them: timing
+models with the specification's 5% OCV, shift-mode models, an abstract with an opening in front of every pin and tried
+in a one-instance top, one ``make signoff`` for both revisions, and a bench that passes at every accepted depth. Its
+commit is 70f9c34.
+
+A fresh clone of that commit with no ``build/`` ran ``make signoff THREADS=8`` once (run ``release-1.0.1-build``). It
+rebuilt revision A from synthesis to GDS, then revision B's ECO on A's routed database beside A's views and sign-off,
+and took 89 minutes (5,359 s) from start to both verdicts::
+
+  === both revisions in 89 min
+  SIGNOFF PASS rbu: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+  SIGNOFF PASS rbu_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+The clone had no copy of the locked limits beside it, so ``lock`` had nothing to compare there. Every own check
+passed on each revision: views, check-floorplan, vt-mix, m7-bands, scan-shift, xcheck, views-check and
+abstract-check, and macros-frozen on revision B. ``rebuilt`` found the committed abstracts and all 20 timing models
+equal to the ones the clone built. ``signoff run --release`` then ran on that build with the locked limits in place
+(run ``release-1.0.1``)::
+
+  SIGNOFF PASS rbu: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS rbu_eco: 31 passed; not applicable: antenna, levels, faults
+
+Figures of the README against the rebuild
+-----------------------------------------
+
+===================================  =============================  =============================  ========
+Figure                               Revision A                     Revision B                     README
+===================================  =============================  =============================  ========
+setup at SS, func                    +7.953 ps                      +7.916 ps                      same
+hold at FF, both modes               +3.723 ps                      +3.723 ps                      same
+setup at SS, shift                   +1,058.0 ps                    +1,058.0 ps                    same
+``byp_kill`` slack at SS, pipes 0-3  276.2, 276.0, 163.9, 197.2 ps  239.5, 249.2, 162.7, 110.8 ps  same
+port-register skew                   50.7 ps                        51.2 ps                        same
+clock-pin slew at TT                 43.6 ps                        43.7 ps                        same
+worst data slew                      291.5 ps                       within 320 ps                  same
+placed cells                         47,956                         48,087                         same
+cell area                            6,514.9 um2                    6,531.9 um2                    same
+utilization, routed                  56.4%                          56.4%                          same
+die area                             21,097.8 um2                   21,097.8 um2                   same
+SLVT share                           0.47%                          0.47%                          same
+IR drop, VDD                         2.27%                          2.27%                          same
+power, workload                      68.2 mW                        68.2 mW                        same
+DRC, stock-rule markers              0 (20,823)                     0 (20,843)                     same
+ECO cells added, moved                                              131, 0                         same
+scan flops on chains                 5,952                          5,972                          same
+forwarding lookups, mixed traffic    0.239                          0.236                          same
+views-check, func and shift          4,680 and 4,688 within 5 ps    4,680 and 4,688 within 5 ps    same
+abstract-check                       714 pins, 9 bands, 0 DRC       714 pins, 9 bands, 0 DRC       same
+===================================  =============================  =============================  ========
+
+No figure differs. The IR drop on VSS (1.99%) and the mutant and coverage figures were read from the same run's
+report and also match.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of 70f9c34 with an empty ``HOME`` at 4 threads, while the rebuild above was running:
+``ci: 11 passed, 0 failed`` in 16.5 minutes (run ``ci-clone-6``).
+
+Open in this release
+--------------------
+
+- The flow's own shift-mode timing reads the kit's clock-gate view as it ships, while sign-off corrects it
+  (``runs/signoff.rst``). Changing it rebuilds both databases, so it waits for the next rebuild of the base.
+- The scalar input arcs of the models hold within 5 ps for input edges up to about 17 ps (``doc/integration.rst``).
+- Two items of the abstract trial have no bad input that fails them yet (``runs/views-ocv.rst``).
+- Within one bench run a one-entry error in admission looks like a shallower queue. ``make bench-depths`` catches it
+  and runs outside CI (``tb/plan.rst``).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 holds both revisions of the block: revision A, the base, and revision B, which adds GOOD_MASK_B as a
 functional ECO on the base's routed database. Its commit is b33a02c. At that commit the working tree was clean, the
@@ -13,17 +85,19 @@ files (every stage stamps the content of its inputs, so a stage whose inputs are
 ``--release`` holds every check to the release bars, compares the main figures with ``runs/signoff.csv`` and allows
 nothing to stay open. ``signoff/pending`` is empty.
 
-What was run for the release
-----------------------------
+What was run for release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======================================  =============================================================================
-Run                                     Result
-======================================  =============================================================================
-``make signoff`` (``signoff-base``)     ``SIGNOFF PASS rbu: 29 passed``, own checks passed, figures recorded
-``make eco-signoff`` (``signoff-revb``) ``SIGNOFF PASS rbu_eco: 30 passed``, own checks passed, figures recorded
-``--release`` on both configurations    the two lines above
-``.ci/run`` in a fresh clone            ``ci: 11 passed, 0 failed`` in 15.6 minutes at 8 threads, with an empty ``HOME``
-======================================  =============================================================================
+========================================  =============================================================================
+Run                                       Result
+========================================  =============================================================================
+``make signoff`` (``signoff-base``)       ``SIGNOFF PASS rbu: 29 passed``, own checks passed, figures recorded
+``make eco-signoff`` (``signoff-revb``)   ``SIGNOFF PASS rbu_eco: 30 passed``, own checks passed, figures recorded
+``--release`` on both configurations      the two lines above
+``.ci/run`` in a fresh clone              ``ci: 11 passed, 0 failed`` in 15.6 minutes at 8 threads, with an empty ``HOME``
+========================================  =============================================================================
+
+In release 1.0, ``make signoff`` built and signed off revision A alone, which ``make base-signoff`` does now.
 
 The base's stages up to routing were last run from scripts whose content is the committed one. The post-route
 repair, fill, GDS, views and both sign-offs ran in this release's own sessions. A rebuild of both revisions from an

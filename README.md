@@ -13,12 +13,16 @@ and revision B, which adds the second good-color mask GOOD_MASK_B as a functiona
 gave `SIGNOFF PASS rbu_eco: 30 passed` (`runs/eco-revb.rst`). `make signoff` rebuilds both from a clean checkout and
 runs both sign-offs with our own checks. `signoff/pending` is empty. The RTL is frozen at `REPLAY_DEPTH` 41 with its
 outline (a 102.816 x 205.2 um die), and the base layout is frozen as `make signoff` rebuilds it from commit 83637e9.
-Release 1.0 is commit b33a02c (`runs/release.rst`).
+Release 1.0.1 is commit 70f9c34: from a fresh clone with an empty `build/`, `make signoff` rebuilt both revisions in
+89 minutes and printed `SIGNOFF PASS rbu: 29 passed` and `SIGNOFF PASS rbu_eco: 30 passed` with every own check
+passed, every figure below came out the same, and `signoff run --release` then passed on both configurations (30 and
+31 passed, `runs/release.rst`). It adds timing models with OCV, shift-mode models, an abstract tried in a top, one
+`make signoff` for both revisions and a bench that passes at every accepted depth. Release 1.0 was commit b33a02c.
 
 ## Targets and results
 
 Revision A's figures come from run `signoff-base` (commit 83637e9) and revision B's from run `signoff-revb` (commit
-7a15c45), both on the build that `make` keeps up to date from the committed files. Runs are named as in
+7a15c45), and the rebuild of release 1.0.1 (`release-1.0.1-build`) gave every one of them again. Runs are named as in
 `runs/runs.csv`, and `runs/signoff.csv` holds the figures that sign-off compares later runs against. Figures
 through the SRAM macros rest on their typical-only view and are estimates.
 
