@@ -247,7 +247,8 @@ three corners, and ``write_sdc`` then writes the constraints out with that regis
 in a fresh OpenSTA session without the helper: every endpoint must be constrained, every data port must have its
 delay, and the worst setup slack at SS and hold slack at FF must equal those of the session that wrote it. The
 reference register moves with every layout, so the hand-off SDC is written again with the other views and never
-edited by hand.
+edited by hand. The timing models of both modes carry the same 5% OCV in their arcs, and ``make views-check`` holds
+them within 5 ps of the block's own netlist and extraction at SS and FF (``doc/integration.rst``).
 
 Floorplan
 ---------
