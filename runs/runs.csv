@@ -35,7 +35,7 @@ release-base,2026-12-25,b158d11,signoff,7.95,0.0,3.72,0,0,47956,6514.9,56.4,sign
 release-1.0,2026-12-25,b33a02c,signoff,7.95,0.0,3.72,0,0,47956,6514.9,56.4,signoff run --release on both configurations: SIGNOFF PASS rbu 30 passed and SIGNOFF PASS rbu_eco 31 passed (revision B: 48087 cells; +7.92 ps setup)
 ci-clone-4,2026-12-25,06693a5,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME: 10 passed 1 failed (scan-shift took /dev/null as the newest database); fixed in b33a02c
 ci-clone-5,2026-12-25,b33a02c,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at 8 threads: 11 passed 0 failed in 15.6 minutes
-bench-depths,2026-12-25,a6b93a7,bench,,,,,,,,,make bench-depths: 11 of 11 runs pass at REPLAY_DEPTH 24 32 41 and 48 (and at every depth 24 to 48); the old stimulus failed at 48
+bench-depths,2026-12-25,a57801a,bench,,,,,,,,,make bench-depths: 11 of 11 runs pass at REPLAY_DEPTH 24 32 41 and 48 (and at every depth 24 to 48); the old stimulus failed at 48
 views-ocv,2026-12-26,9cd7345,views,7.95,0.0,3.72,,,,,,make views views-check on both revisions: models with 5% OCV; func 4680 and shift 4688 figures within 5 ps (+1.5/-3.2 ps); inputs valid to about 17 ps edges
 abstract-a,2026-12-26,a4712b6,views,,,,,0,,,,make abstract-check on views/rbu/rbu.lef: 714 of 714 pins connected; 9 of 9 bands crossed; 0 violations; 16 of 16 supply pins joined
 abstract-b,2026-12-26,a4712b6,views,,,,,0,,,,make abstract-check on views/revb/rbu.lef: same counts as abstract-a
