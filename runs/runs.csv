@@ -77,3 +77,5 @@ build-1.1-record-b,2026-12-26,5014ffa+,signoff,10.46,0.0,6.9,0,0,45694,6216.9,,m
 build-1.1-power-area,2026-12-26,5014ffa+,signoff,,,,,,,,,make power-area A and B and make release-targets on the recorded build: 13 of 13 targets met; standard cells 8.841/8.833 mW; workload power 67.074/67.069 mW; clock 3.069/3.068 mW; leakage at SS 189.5/191.0 uW; hold cells 866/900; clock skew 77.0 ps; port skew 39.8 ps
 ci-clone-14,2026-12-26,5014ffa,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4 threads beside revision B's sign-off: 13 passed 0 failed in 21 minutes
 ci-clone-15,2026-12-26,f66a76e,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4 threads: 13 passed 0 failed in 23 minutes (the flow step took 11 minutes; the Makefile's default is 8 threads)
+ci-clone-16,2026-12-26,7ac3b57,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4 threads beside the release rebuild: 13 passed 0 failed in 19.6 minutes (1178 s) with the steps one after another
+ci-clone-17,2026-12-26,e0d5c0b,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4 threads beside the release rebuild: 13 passed 0 failed in 12 minutes (720 s) with the flow lane and the RTL lane side by side (flow lane 12 minutes; RTL lane 5 minutes)

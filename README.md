@@ -113,7 +113,9 @@ every accepted queue depth, the mutants, coverage and the four-state reset simul
 to release 1.0.1's pins with the bad inputs of that check, takes the flow through synthesis, floorplan, global
 placement (with the flow's own gates and their self-test) and detailed placement, runs `signoff run --early` on the
 placed database, holds it to the floorplan, scan and Vt-mix targets, and shifts a pattern through every scan chain.
-Its last line counts the steps that passed and failed.
+The flow steps and the RTL steps share no build files and run in two lanes side by side (`scripts/ci.sh`); a
+step that does not report counts as failed. Its last line counts the steps that passed and failed. A fresh clone ran
+it in 12 minutes at 4 threads beside a full rebuild (run `ci-clone-17`).
 
 ## Other targets
 
