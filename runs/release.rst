@@ -1,5 +1,123 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 rebuilds the base of release 1.0.1 for power and area and applies revision B again on the new base. The
+RTL, outline, macro places, M7 bands, supply straps and pins are release 1.0.1's. The flow reads the corrected
+clock-gate view and the RVT views in every stage, builds one gate-cloned tree per clock with the ``scan_en`` fanout after
+the cloning, stitches the scan chains again by clock leaf, and recovers leakage and area on the routed database with
+the clock, ``scan_en``, reset, tester and kill paths left out. Its commit is 7ac3b57.
+
+A fresh clone of that commit with no ``build/`` and the locked limits beside it ran ``make signoff THREADS=8`` once
+(run ``release-1.1-build``). It rebuilt revision A from synthesis through recovery in 74 minutes, then ran revision
+B's ECO on the recovered database beside A's fill, views and sign-off, judged the release's own targets on both, and
+took 123 minutes (7,384 s) from start to both verdicts::
+
+  release-targets: 13 of 13 met, 0 missed and listed pending, 0 missed, 0 without a figure
+  === both revisions in 123 min
+  SIGNOFF PASS rbu: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS rbu_eco: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed on each revision: views, check-floorplan, vt-mix, m7-bands, scan-shift, xcheck, views-check,
+abstract-check and abstract-pins, with bench-depths on revision A and macros-frozen on revision B. The stages took
+these times at 8 threads:
+
+=========================  ==========  =========================  ==========
+Revision A stage           Time        Revision B stage           Time
+=========================  ==========  =========================  ==========
+synthesis and database     112 s       synthesis for equivalence  85 s
+floorplan                  51 s        ECO with its timing        582 s
+global placement           310 s       fill                       80 s
+detailed placement         97 s        GDS                        7 s
+clock tree and scan        537 s
+routing                    1,234 s
+post-route repair          755 s
+recovery                   1,168 s
+fill and GDS               82 s
+=========================  ==========  =========================  ==========
+
+The rebuild is the recorded build again, bit for bit. The databases after placement, the tree, routing, post-route
+repair and recovery, and both final databases, have the same SHA-1 as those of the recorded build (runs
+``build-1.1-signoff-a`` and ``build-1.1-record-b``), and ``rebuilt`` found the committed abstracts and timing models
+equal to the ones the clone built. ``signoff run --release`` then ran on that build (run ``release-1.1``)::
+
+  SIGNOFF PASS rbu: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS rbu_eco: 31 passed; not applicable: antenna, levels, faults
+
+Both ran side by side at 7 jobs each and took 12 minutes. ``lock`` compared the project with the locked limits,
+``record`` held 21 figures of each revision to ``runs/signoff.csv``, and ``signoff/pending`` is empty.
+
+Figures of the README against the rebuild
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All 215 figures of the two sign-off reports are equal to the recorded build's, and so are the texts of every check
+item but the paths of the build folder and the ``record`` items, which the recorded build ran with ``--record``.
+
+===================================  ====================================  ====================================  ========
+Figure                               Revision A                            Revision B                            README
+===================================  ====================================  ====================================  ========
+setup at SS, func                    +8.251 ps                             +10.455 ps                            same
+hold at FF, both modes               +7.000 ps                             +6.876 ps                             same
+setup at SS, shift                   +1,058.4 ps                           +1,058.6 ps                           same
+``byp_kill`` slack at SS, pipes 0-3  240.7, 228.7, 235.5, 171.2 ps         229.2, 202.6, 233.7, 132.1 ps         same
+clock skew                           77.0 ps                               77.0 ps                               same
+port-register skew                   39.8 ps                               39.9 ps                               same
+clock-pin slew at TT                 40.7 ps                               40.7 ps                               same
+worst data slew                      301.3 ps                              301.3 ps                              same
+placed cells                         45,556                                45,694                                same
+cell area                            6,199.3 um2                           6,216.9 um2                           same
+utilization, routed                  54.2%                                 54.2%                                 same
+die area                             21,097.8 um2                          21,097.8 um2                          same
+SLVT share                           0.13%                                 0.15%                                 same
+IR drop, VDD and VSS                 2.27%, 1.99%                          2.27%, 1.99%                          same
+power, workload                      67.074 mW (58.233 in the macros)      67.069 mW (58.236 in the macros)      same
+clock network power                  3.069 mW                              3.068 mW                              same
+standard-cell leakage, SS            189.5 uW                              191.0 uW                              same
+hold cells                           866                                   900                                   same
+DRC, stock-rule markers              0 (21,149)                            0 (21,178)                            same
+ECO cells added, moved, resized                                            138, 0, 8                             same
+scan flops on chains                 5,952                                 5,972                                 same
+forwarding lookups, mixed traffic    0.239                                 0.236                                 same
+mutants, all and control             29 of 30, 19 of 20                    29 of 30, 19 of 20                    same
+views-check, func and shift          4,680 and 4,688 within 5 ps           4,680 and 4,688 within 5 ps           same
+abstract-check                       714 pins, 9 bands, 0 DRC              714 pins, 9 bands, 0 DRC              same
+===================================  ====================================  ====================================  ========
+
+No figure differs.
+
+CI
+~~
+
+``.ci/run`` in fresh clones with an empty ``HOME`` at 4 threads, while the rebuild above was running:
+
+=================  =======  ==============================================  ======================
+Run                Commit   Layout                                          Result
+=================  =======  ==============================================  ======================
+``ci-clone-16``    7ac3b57  one step after another                          13 of 13 in 19.6 min
+``ci-clone-17``    e0d5c0b  flow lane and RTL lane side by side             13 of 13 in 12 min
+=================  =======  ==============================================  ======================
+
+The CI of the landing before the rebuild took 22.5 minutes with the steps one after another, so ``scripts/ci.sh`` now
+runs the flow steps and the RTL steps in two lanes. Commit e0d5c0b and the ones after the release change the CI
+script, records and documents only. None of them is read by ``make signoff``.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+- The workload power meets its target of 67.2 mW by 0.13 mW (``runs/power-area.rst``).
+- Revision B's ECO repairs the kill paths on placement estimates with a margin of 135 ps that was calibrated on one
+  run (``runs/recover-1.1.rst``).
+- The recovery's trim of RVT cells on paths under 8 ps found none in this build (routed WNS +8.3 ps), so it has acted
+  only on a trial copy. The recovery's kill repair moved 8 cells to SLVT.
+- The scalar input arcs of the models hold within 5 ps for input edges up to about 17 ps (``doc/integration.rst``).
+- Within one bench run a one-entry error in admission looks like a shallower queue. ``make bench-depths`` catches it
+  in CI and in ``make signoff`` (``tb/plan.rst``). The comment at the top of ``tb/depths.mk`` still says that it runs
+  outside CI, since the bench files were not to change in this release.
+
 Release 1.0.1
-=============
+-------------
 
 Release 1.0.1 holds the same two databases as release 1.0 and changes the hand-off and the build around them: timing
 models with the specification's 5% OCV, shift-mode models, an abstract with an opening in front of every pin and tried
@@ -24,7 +142,7 @@ equal to the ones the clone built. ``signoff run --release`` then ran on that bu
   SIGNOFF PASS rbu_eco: 31 passed; not applicable: antenna, levels, faults
 
 Figures of the README against the rebuild
------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ===================================  =============================  =============================  ========
 Figure                               Revision A                     Revision B                     README
@@ -55,13 +173,13 @@ No figure differs. The IR drop on VSS (1.99%) and the mutant and coverage figure
 report and also match.
 
 CI
---
+~~
 
 ``.ci/run`` in a fresh clone of 70f9c34 with an empty ``HOME`` at 4 threads, while the rebuild above was running:
 ``ci: 11 passed, 0 failed`` in 16.5 minutes (run ``ci-clone-6``).
 
 Open in this release
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The flow's own shift-mode timing reads the kit's clock-gate view as it ships, while sign-off corrects it
   (``runs/signoff.rst``). Changing it rebuilds both databases, so it waits for the next rebuild of the base.

@@ -8,33 +8,29 @@ when the page is relocating, and writes the corrected reference back to the ROB.
 
 ![Final layout of the base revision, every cell colored by its unit: the four pipe slices in blue along the west pins beside their TLB macros, the replay queue in orange, the correction pipeline in green, the miss registers in red, the forwarding-cache macros outlined](runs/layout_final.png)
 
-Release 1.0.1 (commit 70f9c34) is **signed off** in both revisions. Revision A, the base, gave `SIGNOFF PASS rbu: 29
-passed` (`runs/signoff.rst`), and revision B, which adds the second good-color mask GOOD_MASK_B as a functional ECO on
-the base's routed database, gave `SIGNOFF PASS rbu_eco: 30 passed` (`runs/eco-revb.rst`). From a fresh clone with an
-empty `build/`, `make signoff` rebuilt both revisions in 89 minutes with every own check passed, and `signoff run
---release` then passed on both configurations (`runs/release.rst`). Release 1.0 was commit b33a02c. Both build from
-their commits.
+Release 1.1 (commit 7ac3b57) is **signed off** in both revisions. It rebuilds the base for power and area on release
+1.0.1's RTL (frozen at `REPLAY_DEPTH` 41), outline, macros, M7 bands and pins. Its flow reads the corrected clock-gate
+view and the RVT views in every stage, clones the clock gates next to their flops on one tree per clock, sizes each
+clock leaf to its load, stitches the scan chains again by clock leaf, and recovers leakage and area after routing with
+the clock, `scan_en`, reset, tester and kill paths left out. Revision A, the base, gave `SIGNOFF PASS rbu: 30 passed`,
+and revision B, which adds the second good-color mask GOOD_MASK_B as a functional ECO on the base's routed and
+recovered database, gave `SIGNOFF PASS rbu_eco: 31 passed`. From a fresh
+clone with an empty `build/`, `make signoff` rebuilt both revisions in 123 minutes with every own check passed
+and all 13 of the release's own targets met, and `signoff run --release` then passed on both configurations
+(`runs/release.rst`). Its targets are in `doc/spec.rst`, its baseline and results in `runs/power-area.rst`, its tree
+trials in `runs/clock-tree-1.1.rst` and its recovery runs in `runs/recover-1.1.rst`.
 
-The main branch holds release 1.1, which rebuilds the base for power and area on the same RTL (frozen at
-`REPLAY_DEPTH` 41), outline, macros, M7 bands and pins. Its flow reads the corrected clock-gate view and the RVT views
-in every stage, clones the clock gates next to their flops on one tree per clock, sizes each clock leaf to its load,
-stitches the scan chains again by clock leaf, and recovers leakage and area after routing with the clock, `scan_en`,
-reset, tester and kill paths left out. Revision B's ECO runs on the recovered base and repairs its kill paths. Its
-targets are in `doc/spec.rst`, its baseline and results in `runs/power-area.rst`, its tree trials in
-`runs/clock-tree-1.1.rst` and its recovery runs in `runs/recover-1.1.rst`.
-
-Release 1.1's recorded build is signed off: revision A gave `SIGNOFF PASS rbu: 30 passed` (run
-`build-1.1-signoff-a`) and revision B `SIGNOFF PASS rbu_eco: 30 passed` (run `build-1.1-record-b`), with every own check passed, and both
-recorded their figures in `runs/signoff.csv` and their views in `views/`. The release itself, `make signoff` from a
-fresh clone and `signoff run --release` on both configurations, has not been run yet, so the full table below is
-still release 1.0.1's and release 1.1's own targets follow it.
+Release 1.1 moves the clock insertion delay: `clk` arrives about 108 ps earlier at SS than in release 1.0.1, so a
+chip balanced to release 1.0.1 must balance the block again (`doc/integration.rst`). Pins, supply straps and bands
+are release 1.0.1's. Release 1.0.1 was commit 70f9c34 and release 1.0 was commit b33a02c, and each builds from its commit.
 
 ## Targets and results
 
-Revision A's figures come from run `signoff-base` (commit 83637e9) and revision B's from run `signoff-revb` (commit
-7a15c45), and the rebuild of release 1.0.1 (`release-1.0.1-build`) gave every one of them again. Runs are named as in
-`runs/runs.csv`, and `runs/signoff.csv` holds the figures that sign-off compares later runs against. Figures
-through the SRAM macros rest on their typical-only view and are estimates.
+Release 1.1's figures come from its rebuild in a fresh clone (run `release-1.1-build`), which gave every figure of
+the recorded build again (runs `build-1.1-signoff-a` and `build-1.1-record-b`, `runs/release.rst`). Release 1.0.1's
+figures are in `runs/release.rst` and `runs/power-area.rst`. Runs are named as in `runs/runs.csv`, and
+`runs/signoff.csv` holds the figures that sign-off compares later runs against. Figures through the SRAM macros rest
+on their typical-only view and are estimates.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
@@ -44,29 +40,29 @@ through the SRAM macros rest on their typical-only view and are estimates.
 | bench runs on both netlists | all pass from every start state | 11 of 11, three seeds and all ones | 12 of 12, three seeds and all ones |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 85% caught, 70% of control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| setup at SS, func, 900 MHz | no violation | +7.95 ps (TNS 0) | +7.92 ps (TNS 0) |
-| hold at FF, both modes | no violation | +3.72 ps (TNS 0) | +3.72 ps (TNS 0) |
-| setup, shift | no violation | +1,058 ps at SS | +1,058 ps at SS |
-| `byp_kill` slack at SS, pipes 0 to 3 | positive (445 ps output budget) | +276.2, +276.0, +163.9, +197.2 ps | +239.5, +249.2, +162.7, +110.8 ps |
-| port registers near the mean arrival | 5% of the period (55.5 ps) | 50.7 ps | 51.2 ps |
-| clock-pin slew at TT | at most 60 ps | 43.6 ps | 43.7 ps |
-| data slew | Liberty's 320 ps | 291 ps worst | within 320 ps |
-| placed cells | about 48,000 | 47,956 | 48,087 |
-| starting utilization | 53% | 52.4% at the floorplan, 56.4% routed | 52.4% at the floorplan, 56.4% routed |
+| setup at SS, func, 900 MHz | no violation | +8.25 ps (TNS 0) | +10.46 ps (TNS 0) |
+| hold at FF, both modes | no violation | +7.0 ps (TNS 0) | +6.9 ps (TNS 0) |
+| setup, shift | no violation | +1,058 ps at SS | +1,059 ps at SS |
+| `byp_kill` slack at SS, pipes 0 to 3 | positive (445 ps output budget) | +240.7, +228.7, +235.5, +171.2 ps | +229.2, +202.6, +233.7, +132.1 ps |
+| port registers near the mean arrival | 5% of the period (55.5 ps) | 39.8 ps | 39.9 ps |
+| clock-pin slew at TT | at most 60 ps | 40.7 ps | 40.7 ps |
+| data slew | Liberty's 320 ps | 301.3 ps worst | 301.3 ps worst |
+| placed cells | about 48,000 | 45,556 | 45,694 |
+| starting utilization | 53% | 52.4% at the floorplan, 54.2% routed | 52.4% at the floorplan, 54.2% routed |
 | die area | at most 21,098 um2 | 21,097.8 um2 | 21,097.8 um2 |
-| SLVT share | at most 28% | 0.47% | 0.47% |
+| SLVT share | at most 28% | 0.13% | 0.15% |
 | static IR drop | at most 3% per rail | 2.27% VDD, 1.99% VSS | 2.27% VDD, 1.99% VSS |
-| DRC, at macro pins too | zero | 0 (20,823 stock-rule markers not judged) | 0 (20,843 stock-rule markers not judged) |
+| DRC, at macro pins too | zero | 0 (21,149 stock-rule markers not judged) | 0 (21,178 stock-rule markers not judged) |
 | M7 bands | left empty | no shape on a reserved track | no shape on a reserved track |
 | TLB pin strips | free of other logic | 0 cells of other logic | 0 cells of other logic |
-| power, workload | estimate | 68.2 mW, 58.2 mW of it in the macros | 68.2 mW, 58.2 mW of it in the macros |
-| ECO: instances moved | at most 300 | | 0 (131 cells added, macros and clock tree unchanged) |
+| power, workload | estimate | 67.1 mW, 58.2 mW of it in the macros | 67.1 mW, 58.2 mW of it in the macros |
+| ECO: instances moved | at most 300 | | 0 (138 cells added, 8 resized, macros and clock tree unchanged) |
 | ECO: equivalence | proven against the changed RTL | | `equiv` and `rtl` pass against revision B |
 | scan chains | every flop on a chain | 8 chains, 5,952 flops | 8 chains, 5,972 flops |
 
-Release 1.1's own targets, judged by `make release-targets` against release 1.0.1's figures (run
-`build-1.1-power-area`, `runs/power-area.rst`); revision A is judged and revision B given beside it, except for the
-kill slack, which is revision B's:
+Release 1.1's own targets, judged by `make release-targets` against release 1.0.1's figures in the rebuild (run
+`release-1.1-build`, with the same figures as `build-1.1-power-area`, `runs/power-area.rst`). Revision A is judged and
+revision B given beside it, except for the kill slack, which is revision B's:
 
 | Target of release 1.1 | Release 1.0.1 | Revision A | Revision B | Verdict |
 |---|---|---|---|---|
@@ -82,19 +78,23 @@ kill slack, which is revision B's:
 | hold at FF both modes, slew, SLVT share | met | met, 0.13% SLVT | met, 0.15% SLVT | met |
 | abstract pins and exposed supply straps | | equal to 1.0.1's | equal to 1.0.1's | met |
 
-Closed and open: every target above is met, in both revisions of release 1.0.1 and in release 1.1's recorded build,
-and `signoff/pending` is empty. The clock insertion delay of release 1.1 is about 108 ps earlier than release
-1.0.1's at SS, so a chip balanced to release 1.0.1 must balance the block again (`doc/integration.rst`). The
-hand-off timing models carry the specification's 5% OCV and agree with the block's own netlist within 5 ps in both
-modes and both revisions (`doc/integration.rst`), the abstract routes in a one-instance top with every pin reached and
-every M7 band crossed, and the bench passes at every accepted depth (`make bench-depths`, in CI and in `make signoff`).
-The flow's own shift-mode timing reads the corrected clock-gate view as sign-off does, and the abstract trial's checks
-of shapes over an obstruction and of the supply connection each fail on a bad input. The weaknesses we know of: the models' scalar input arcs hold within 5 ps only for input edges up to about 17 ps, the
-trial top must guide the L2 buses onto their tracks because OpenROAD's global router sees M7 closed over the whole
-block (`runs/views-ocv.rst`), within one bench run a queue one entry shallower than `REPLAY_DEPTH` cannot be told from
-a one-entry error in admission, which only `make bench-depths` catches (`tb/plan.rst`), the workload power meets its
-target by only 0.13 mW, and revision B's kill repair reads placement estimates with a margin calibrated on one run
-(`runs/recover-1.1.rst`).
+Every target above is met in both revisions of release 1.1, and `signoff/pending` is empty. The hand-off timing
+models carry the specification's 5% OCV and agree with the block's own netlist within 5 ps in both modes and both
+revisions (`doc/integration.rst`). The abstract routes in a one-instance top with every pin reached and every M7 band
+crossed, and the bench passes at every accepted depth (`make bench-depths`, in CI and in `make signoff`).
+
+The weaknesses we know of:
+
+- The workload power meets its target by only 0.13 mW (`runs/power-area.rst`).
+- Revision B's ECO repairs its kill paths on placement estimates, with a margin calibrated on one run
+  (`runs/recover-1.1.rst`).
+- The recovery's trim of RVT cells on paths under 8 ps found none in the release build, so it has acted only on a
+  trial copy.
+- The models' scalar input arcs hold within 5 ps only for input edges up to about 17 ps (`doc/integration.rst`).
+- The trial top must guide the L2 buses onto their tracks, because OpenROAD's global router sees M7 closed over the
+  whole block (`runs/views-ocv.rst`).
+- Within one bench run, a queue one entry shallower than `REPLAY_DEPTH` cannot be told from a one-entry error in
+  admission. Only `make bench-depths` catches it (`tb/plan.rst`).
 
 ## Tools
 
