@@ -281,3 +281,12 @@ taken into the same job.
    * - Registers with an index in their name were missed where the clock arrivals were keyed by the timer's escaped
        names, as in the port leaf delay of the first rebuilt tree
      - arrivals keyed by database names in ``flow/scripts/clock.tcl``; the ``4_cts`` log lists every delayed leaf
+   * - The recorded build was put together in steps: the post-route database was kept across a fix of the log
+       check, and revision B's ECO was run again after its kill repair changed
+     - ``release-1.1-build``: a fresh clone rebuilt every stage, and each stage's database and both final databases
+       came out equal to the recorded build's (``runs/release.rst``)
+   * - With its steps one after another, CI took 22.5 minutes on a landing, over its 20-minute aim
+     - ``scripts/ci.sh`` runs the flow and RTL steps in two lanes; ``ci-clone-17``, 12 minutes at 4 threads
+   * - The recovery's trim of RVT cells on paths under 8 ps had no path to act on in the release build (routed WNS
+       +8.3 ps)
+     - open: tried on a trial copy only (``runs/recover-1.1.rst``)

@@ -128,6 +128,6 @@ and its launching copy sits on a leaf that the tree stage had delayed as early. 
 itself, against their output delay raised by 135 ps on placement estimates, which read that path 18 ps faster than it
 routed. It resized 8 cells and moved none, and pipe 3 routed at +132.1 ps (flow's figure, ``build-1.1-record-b``).
 
-What was not checked: the trim has not yet had to act on a full run, and was tried only on the database of
-``recover-kg3``. The kill repair of the ECO reads placement estimates; its margin over the release's 100 ps rests on
+What was not checked: the trim found no path under 8 ps in the release build (routed WNS +8.3 ps,
+``release-1.1-build``), so it has acted only on the database of ``recover-kg3``. The kill repair of the ECO reads placement estimates; its margin over the release's 100 ps rests on
 the one calibration above.
