@@ -27,6 +27,8 @@ A's sign-off folder of run ``build-1.1-signoff-a`` and revision B's of run ``bui
 databases ``4_cts``, ``5_route``, ``5_postroute`` and ``5_recover``. ``make release-targets`` then judged all 13
 targets met. The figures file of both revisions is ``runs/power-area-1.1.json`` (written with
 ``POWER_AREA_JSON=runs/power-area-1.1.json POWER_AREA_COMMIT=f66a76e``, the commit that holds the recorded build).
+The release rebuild of commit 7ac3b57 in a fresh clone (run ``release-1.1-build``) built the same databases, bit for
+bit, and its ``make power-area`` gave every figure of that file again.
 
 How the figures are taken
 -------------------------
