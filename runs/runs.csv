@@ -81,3 +81,4 @@ ci-clone-16,2026-12-26,7ac3b57,place,,,,,,,,,.ci/run in a fresh clone with an em
 ci-clone-17,2026-12-26,e0d5c0b,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4 threads beside the release rebuild: 13 passed 0 failed in 12 minutes (720 s) with the flow lane and the RTL lane side by side (flow lane 12 minutes; RTL lane 5 minutes)
 release-1.1-build,2026-12-26,7ac3b57,signoff,8.25,0.0,7.0,0,0,45556,6199.3,54.2,make signoff THREADS=8 in a fresh clone with an empty build/ and the locked limits beside it: 123 minutes; SIGNOFF PASS rbu: 30 passed; SIGNOFF PASS rbu_eco: 31 passed; every own check passed on both; release-targets 13 of 13 met; every stage database and both final databases equal to the recorded build's (SHA-1)
 release-1.1,2026-12-26,7ac3b57,signoff,8.25,0.0,7.0,0,0,45556,6199.3,54.2,signoff run --release on both configurations of release-1.1-build: SIGNOFF PASS rbu: 30 passed (not applicable: frozen; antenna; levels; faults); SIGNOFF PASS rbu_eco: 31 passed (not applicable: antenna; levels; faults); record 21 of 21 on each
+ci-clone-18,2026-12-26,a07ec90,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at the Makefile's default threads with no other run: 13 passed 0 failed in 12 minutes (725 s)
