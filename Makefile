@@ -105,6 +105,9 @@ include flow/views.mk
 # layout pictures, margins per path group, and the bad inputs of the floorplan check
 include scripts/records.mk
 
+# spare cells: the own check, its bad copies and the scan part at placement
+include scripts/spares.mk
+
 # bench at the accepted replay-queue depths
 include tb/depths.mk
 

@@ -432,6 +432,133 @@ resized cells, and routes the nets whose pins changed. After extraction, cells t
 at SS take their old flavour back; such a swap keeps every pin shape, so the wires and the extraction stand. The
 stage writes its database before extraction, which orders the wires and drops the router's patches.
 
+Spare cells
+-----------
+
+From release 1.2 the base carries groups of spare cells, so that a later logic change can be made in the metal and via
+masks alone. A group holds what such a change most often needs: a register with a synchronous reset and an enable, a
+2:1 mux, an and-or term, an inverter, a buffer and hold delay. The place stage adds the groups after global placement
+and before the port buffers and repair (``flow/scripts/spares.tcl``), and the detailed placer legalizes them with
+every other cell.
+
+Mix
+~~~
+
+Every group holds the cells below. ASAP7 has no 2:1 mux cell, so the mux is the AO22 with one of the two inverters on
+its select. The register is built the way synthesis builds this block's registers with a synchronous reset and an
+enable: the scan flop's QN feeds a NAND2 with the write decode, and an OA211 of the inverted write data, the inverted
+decode, that NAND2 and the buffered reset drives D.
+
+=================  =======  =======  ===========================================================================
+Cell               Count    Flavour  Use
+=================  =======  =======  ===========================================================================
+``SDFHx1``         1        RVT      register on ``clk``
+``SDFHx1``         0 or 1   RVT      register on ``axi_clk``, in the groups that reach ``axi_clk`` registers
+``OA211x2``        1        RVT      next state of the register
+``NAND2x1``        1        RVT      hold term of the register
+``AO22x1``         1        LVT      2:1 mux, or an AND with B1 and B2 tied low
+``AO21x1``         1        LVT      and-or term, or an AND with B tied low
+``AND2x2``         1        LVT      AND term in front of an existing pin
+``INVx1``          2        LVT      polarity and the mux select
+``BUFx2``          1        LVT      a long wire
+``HB4xp67``        1 or 2   RVT      hold delay, two in the groups of the south zone
+``TIEHIx1``        1        RVT      constant one
+``TIELOx1``        1        RVT      constant zero, on every tied input of the group
+=================  =======  =======  ===========================================================================
+
+The flavour follows the path that a change is likely to put the cell on. The and-or terms, the mux, the inverters and
+the buffer go into existing paths, such as a macro write enable or a read-back bit, which the base timed with LVT
+cells, so they are LVT and an added stage costs what the base's own cells cost at SS. The register's cells close a
+loop from the flop back to its own D within a few microns, and a new control register is read by slow paths, so they
+are RVT, which leaks about a seventh of LVT (``SDFHx1`` 1.86 nW against 12.7 nW at SS, averaged over its states). Its
+clock pin also takes less (0.477 fF against 0.492 fF at TT), which matters because every spare flop is clocked at the
+full rate. The tie cells are RVT because the tree stage's tie repair replaces every LVT tie cell by one beside each
+load, which would take the groups' own tie cells apart.
+
+The delay cells are sized for revision B's new register, whose write data comes from ``axi_clk`` flops and which
+missed hold at FF by about 30 ps. ``HB4xp67`` gives the most delay per area of the HB cells: at FF, with 15 ps of input
+slew and 1 fF of load, the LVT ``HB1xp67`` to ``HB4xp67`` give 14, 21, 27 and 34 ps for 0.058 to 0.102 um2. In RVT
+``HB4xp67`` gives 41 ps rising and 48 ps falling, so the two in each group of the south zone give about 90 ps, and a
+longer miss can take those of a neighbouring group as well.
+
+Placement
+~~~~~~~~~
+
+Group centres start from a staggered lattice: points 28 um apart in rows 14 um apart, each row shifted by 14 um, which
+is one point per 392 um2. A point inside a keep-out moves out of it by at most 3.5 um, or is dropped. The keep-outs
+are found by query, as follows.
+
+=====================  =====================================================================================
+Keep-out               Reason
+=====================  =====================================================================================
+macros and 2 um halo   no rows there
+TLB pin strips         the hard blockages in front of the TLB pin faces, kept for the TLB's hold buffers
+tester room            from the core's west edge to 2 um short of the TLB macros (x 0.9 to 6.6 um), over the
+                       whole height, where revision B's ECO legalizes its tester cells and mask copies, and on
+                       whose short wires pipe 3's kill margin depends
+=====================  =====================================================================================
+
+Late changes are likeliest at the registers and the AXI slave and in the correction channel, so the groups are denser
+there. The south zone runs from the tester room to 4 um east of the easternmost ``axi_clk`` register and up to 12 um
+above the northernmost, and takes every point of a 14 um square lattice, twice the density of the rest. The channel
+between the tag macro and the data macros takes a point every 14 um over the tag macro's height. The strip east of
+the data macros takes a point every 28 um, since no other point reaches its registers.
+
+The coverage rule is that every register has a spare flop of its own clock within 20 um, as a straight line between
+the cells' centres. A change that takes over a spare flop then keeps its D and Q wires short enough for M1 to M4, and
+the flop already hangs on the clock tree beside the register's own leaf. The lattice is planned to 16 um, which leaves
+room for legalization. Registers still out of reach get an extra group at the legal point nearest to them, the point
+that reaches the most of them first. A few registers in the gap between a pipe's two TLB macros lie about 17 um from
+the nearest legal point, and are planned to 18 um. Lattice points outside the two zones that every register near them
+can do without are dropped again. Groups within reach of an ``axi_clk`` register carry an ``axi_clk`` flop as well, in
+as few groups as reach every such register.
+
+On release 1.1's global placement this gives the figures below. Area is the sum of the masters' LEF sizes. Leakage is
+OpenSTA's power of the spare instances at SS (0.63 V, 100 C) in the place stage, with every tied input at its constant.
+The clock power is that of the spare flops at TT with the tree built, estimated by OpenSTA at the full clock rate with
+placement parasitics.
+
+==========================================  ==============  ====================================================
+Figure                                      Value           Bound
+==========================================  ==============  ====================================================
+groups                                      44              about one per 400 um2 of standard-cell rows
+                                                            (13,645 um2, one group per 310 um2)
+groups with an ``axi_clk`` flop             3
+spare cells, tie cells included             535
+spare area                                  55.4 um2        124.0 um2 (2% of release 1.1's cell area)
+spare leakage at SS                         2.71 uW         the cells' total stays at most 199.0 uW
+clock power of the spare flops at TT        about 0.09 mW   workload power stays at most 67.3 mW
+largest distance to a spare flop            17.8 um         20 um
+==========================================  ==============  ====================================================
+
+Connections and names
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied to its group's ``TIELOx1``, except a spare flop's clock, scan enable and scan input. The
+``TIEHIx1`` stays unloaded until a change needs a constant one. A spare flop's clock pin is on its clock's port net,
+ungated, so that the tree builder takes it as a sink like any other flop. Its scan enable joins the scan enable net of
+the flop beside which it is stitched, which is ``scan_en`` at that point. Each spare flop is stitched into the chains
+between the nearest flop of its own clock and that flop's successor, so that the tree stage's scan reorder finds every
+flop that the tree reaches on a chain and the shift simulation passes through the spares.
+
+Every spare instance is named ``spare_NN_KIND``, with an index where a group has several of a kind (for example
+``spare_07_flop``, ``spare_07_axi_flop``, ``spare_07_inv_1``, ``spare_07_tielo``). That prefix is the named group
+which recovery's Vt swap and downsizing leave out, since a spare has no timed path and the swap guard would take
+every one of them, and which revision B's ECO never uses, moves, resizes, swaps or stitches beside. No spare is
+dont_touch, because the tree builder, the scan reorder, tie repair and a metal-only change must still connect its
+pins (ODB-0370), and ``repair_design`` stops on a net with a dont_touch load (RSZ-3006).
+
+The place stage stores the plan in the database as the string property ``spare_plan`` of the block: for each group its
+centre, its region (the centre with 5 um on every side), its clocks and each cell's name and master. It also writes
+``reports/3_place.spares.txt``. ``scripts/check_spares.tcl`` holds a database to that plan: every spare has its
+planned master and flavour and stands inside its group's region, every tied input is on a tie cell of its group,
+every output is unloaded except a spare flop's QN, which may feed only the next stage of its chain, and every spare
+flop is on its clock without a clock gate, on a chain and has its scan enable from ``scan_en``. It also reports the
+coverage figure against 20 um. ``make check-spares ODB=...`` runs it, and it is one of the own checks of revision A's
+and revision B's sign-off. ``make spares-cases`` shows it failing on four bad copies of the placed database (a swapped
+master, a moved spare, an untied input and an unstitched flop), and CI runs its scan part (``make spares-scan``) on
+the placed database. Recovery and revision B's ECO fail their own gates if a spare changes.
+
 Release 1.1 targets
 -------------------
 

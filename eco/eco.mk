@@ -109,6 +109,8 @@ eco-signoff: $(ECO_BUILD)/final.gds revb-synth
 	  | tee $(ECO_BUILD)/logs/check_floorplan.log; note check-floorplan $$?; \
 	ODB=$(ECO_BUILD)/6_final.odb $(OPENROAD) -exit -no_init scripts/vt_mix.tcl 2>&1 \
 	  | tee $(ECO_BUILD)/logs/vt_mix.log; note vt-mix $$?; \
+	ODB=$(ECO_BUILD)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_spares.tcl 2>&1 \
+	  | tee $(ECO_BUILD)/logs/check_spares.log; note spares $$?; \
 	$(PYTHON_EXE) scripts/check_m7_bands.py $(ECO_BUILD)/final.gds --top $(DESIGN) 2>&1 \
 	  | tee $(ECO_BUILD)/logs/check_m7_bands.log; note m7-bands $$?; \
 	ODB=$(ECO_BUILD)/6_final.odb START_ODB=$(BASE_ODB) $(OPENROAD) -exit -no_init scripts/check_macros_frozen.tcl 2>&1 \

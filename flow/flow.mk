@@ -110,8 +110,9 @@ $(SIGS)/global.sig: $(BLOCK_BUILD)/2_floorplan.odb FORCE
 	  SCAN_SYNC_PATTERN="$(SCAN_SYNC_PATTERN)" PLACE_VT="$(PLACE_VT)" RECOVER_VT="$(RECOVER_VT)"
 
 $(SIGS)/place.sig: $(BLOCK_BUILD)/3_1_global.odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/checks.tcl $(COMMON_SCRIPTS) \
-	  -- PLACE_REPAIR=$(PLACE_REPAIR) PLACE_VT="$(PLACE_VT)" RECOVER_VT="$(RECOVER_VT)"
+	@$(STAMP) $@ $< $(SDC_FUNC) flow/scripts/place.tcl flow/scripts/spares.tcl flow/scripts/scan.tcl flow/scripts/strips.tcl \
+	  flow/scripts/report.tcl flow/scripts/checks.tcl $(COMMON_SCRIPTS) \
+	  -- PLACE_REPAIR=$(PLACE_REPAIR) PLACE_VT="$(PLACE_VT)" RECOVER_VT="$(RECOVER_VT)" SCAN_SYNC_PATTERN="$(SCAN_SYNC_PATTERN)"
 
 # stages
 $(BLOCK_BUILD)/1_synth.odb: $(SIGS)/synth.sig
@@ -352,6 +353,8 @@ base-signoff: $(BLOCK_BUILD)/final.gds
 	  | tee $(FLOW_LOGS)/check_floorplan.log; note check-floorplan $$?; \
 	ODB=$(BLOCK_BUILD)/6_final.odb $(OPENROAD) -exit -no_init scripts/vt_mix.tcl 2>&1 \
 	  | tee $(FLOW_LOGS)/vt_mix.log; note vt-mix $$?; \
+	ODB=$(BLOCK_BUILD)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_spares.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/check_spares.log; note spares $$?; \
 	$(PYTHON_EXE) scripts/check_m7_bands.py $(BLOCK_BUILD)/final.gds --top $(DESIGN) 2>&1 \
 	  | tee $(FLOW_LOGS)/check_m7_bands.log; note m7-bands $$?; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(BLOCK_BUILD)/6_final.odb; note scan-shift $$?; \

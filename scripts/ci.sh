@@ -11,7 +11,7 @@ CI_DIR=build/ci
 mkdir -p "$CI_DIR"
 rm -f "$CI_DIR"/*.passed "$CI_DIR"/*.failed "$CI_DIR"/rtl.log
 
-FLOW_STEPS="flow place early floorplan vt-mix scan-shift"
+FLOW_STEPS="flow place spares-scan early floorplan vt-mix scan-shift"
 RTL_STEPS="bench revb-bench bench-depths abstract-pins mutants coverage xcheck"
 
 step() {
@@ -41,6 +41,7 @@ rtl_lane() {
 flow_lane() {
     step flow flow make ci-flow
     step flow place make place
+    step flow spares-scan make spares-scan
     step flow early make early
     step flow floorplan make check-floorplan
     step flow vt-mix make vt-mix

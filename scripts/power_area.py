@@ -235,7 +235,9 @@ def origin(name):
     return "stage unknown" if stage_order else "repair_timing, stage not looked up"
 
 
-delay_cells = {name for name, (master, _, _) in cells.items() if master.startswith("HB") or DELAY_NAME.match(name)}
+# The spare groups' delay cells wait for a later change and are not hold repair.
+delay_cells = {name for name, (master, _, _) in cells.items()
+               if not name.startswith("spare_") and (master.startswith("HB") or DELAY_NAME.match(name))}
 hold_origin = collections.Counter(origin(name) for name in delay_cells)
 hold_masters = collections.Counter(re.sub(r"_ASAP7_75t_\w+$", "", cells[name][0]) for name in delay_cells)
 

@@ -1,6 +1,6 @@
 # Layout pictures, margins per path group and the floorplan check's bad inputs
 
-.PHONY: pictures margins check-margins-cases check-floorplan-cases
+.PHONY: pictures pictures-spares margins check-margins-cases check-floorplan-cases
 
 # Pictures of a final database. Revision B sets PICTURES_ODB and the two PNG names.
 PICTURES_ODB   ?= $(BLOCK_BUILD)/6_final.odb
@@ -15,6 +15,17 @@ pictures:
 	  scripts/layout_boxes.tcl > $(PICTURES_DIR)/boxes.log 2>&1 || { tail -5 $(PICTURES_DIR)/boxes.log; exit 1; }
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURES_DIR)/boxes.txt --units $(PICTURE_UNITS) --m7 $(PICTURE_M7) \
 	  --width $(PICTURE_WIDTH) --counts $(PICTURES_DIR)/classes.txt --source $(notdir $(PICTURES_ODB))
+
+# The spare groups over the placed cells, from the tree stage's database by default
+SPARES_PICTURE_ODB ?= $(BLOCK_BUILD)/4_cts.odb
+PICTURE_SPARES     ?= runs/layout_spares.png
+
+pictures-spares:
+	@mkdir -p $(PICTURES_DIR)
+	ODB=$(SPARES_PICTURE_ODB) BOXES=$(PICTURES_DIR)/spares_boxes.txt $(OPENROAD) -exit -no_init -threads 1 \
+	  scripts/layout_boxes.tcl > $(PICTURES_DIR)/spares_boxes.log 2>&1 || { tail -5 $(PICTURES_DIR)/spares_boxes.log; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURES_DIR)/spares_boxes.txt --spares $(PICTURE_SPARES) \
+	  --width $(PICTURE_WIDTH) --source $(notdir $(SPARES_PICTURE_ODB))
 
 # Worst slack per path group at SS, TT and FF in both modes. Sign-off's parasitics are used, and
 # its worst slack compared, when its report names this database; a report of another database

@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
   dict set base [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 index_instances
+set spare_pins [spare_connections]
 
 # GOOD_MASK_B write decode (word 0x005, byte lane 0, first clk edge of the pulse)
 set write_valid [pin_net [register_named u_regs.write_sample] D]
@@ -375,6 +376,7 @@ set failed [record_checks $reports/5_eco.checks.txt {
   macros {check_macros $orients}
   supplies {check_supplies 0}
   constraints {check_constraints}
+  spares {check_spares_untouched $base $spare_pins}
 }]
 save_stage [expr {$failed ? "5_eco.failed" : "5_eco"}]
 

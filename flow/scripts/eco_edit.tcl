@@ -121,6 +121,44 @@ proc register_flop {name anchor {data ""}} {
   return $inst
 }
 
+# Spare cells belong to later metal-only changes: the ECO never uses, moves,
+# resizes or swaps one.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
+# each spare's pins and their nets
+proc spare_connections {} {
+  set pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_spare $inst]} { continue }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set pins [$inst getName] $nets
+  }
+  return $pins
+}
+
+proc check_spares_untouched {base pins} {
+  set failures {}
+  set now [spare_connections]
+  dict for {name nets} $pins {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { lappend failures "$name was removed"; continue }
+    lassign [dict get $base $name] location orient master
+    if {[[$inst getMaster] getName] ne $master} { lappend failures "$name is [[$inst getMaster] getName], was $master" }
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { lappend failures "$name moved" }
+    if {[dict get $now $name] ne $nets} { lappend failures "$name has new connections" }
+  }
+  dict for {name nets} $now {
+    if {![dict exists $pins $name]} { lappend failures "$name is new" }
+  }
+  return $failures
+}
+
 proc is_scan_input {iterm} {
   return [expr {[[$iterm getMTerm] getName] eq "SI"}]
 }
@@ -187,18 +225,19 @@ proc leaf_flops {net} {
 
 # The new flop goes into the chain right after the nearest flop of its own
 # clock leaf whose output feeds exactly one scan input directly, and takes
-# that flop's scan enable net.
+# that flop's scan enable net. Spares stay out of it on either side, so that
+# no spare pin changes its net.
 proc stitch {flop anchor} {
   lassign [$anchor getLocation] x y
   set best ""
   set best_distance 1e18
   foreach candidate [leaf_flops [pin_net $flop CLK]] {
-    if {$candidate eq $flop || [string match *sync_stage* [$candidate getName]]} { continue }
+    if {$candidate eq $flop || [string match *sync_stage* [$candidate getName]] || [is_spare $candidate]} { continue }
     set scan_loads {}
     foreach iterm [[pin_net $candidate QN] getITerms] {
       if {[is_scan_input $iterm]} { lappend scan_loads $iterm }
     }
-    if {[llength $scan_loads] != 1} { continue }
+    if {[llength $scan_loads] != 1 || [is_spare [[lindex $scan_loads 0] getInst]]} { continue }
     lassign [$candidate getLocation] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$distance < $best_distance} {

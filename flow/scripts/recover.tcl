@@ -443,10 +443,13 @@ proc swap_rounds {label candidates target guard rounds slew_limit} {
   return $kept
 }
 
+# Spares have no timed path, so the swap guard would take every one of them.
+# They keep the flavour and size of the plan, and are never dont_touch,
+# since a later change must connect their pins.
 proc is_candidate {inst} {
   set master [$inst getMaster]
   return [expr {![dict exists $::excluded $inst] && ![$master isBlock] && ![$master isFiller]
-    && ![string match TAPCELL* [$master getName]]}]
+    && ![string match TAPCELL* [$master getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 # Vt swap
@@ -803,6 +806,7 @@ set failed [record_checks $reports/5_recover.checks.txt {
   constraints {check_constraints}
   slew {check_slew $slew_after $slew_worst}
   timing {check_timing $after_lines $::env(FLOW_RECOVER_SETUP_FLOOR_PS)}
+  spares {check_spares_kept $masters}
 }]
 file rename -force $results/5_recover.routed.odb $results/[expr {$failed ? "5_recover.failed" : "5_recover"}].odb
 

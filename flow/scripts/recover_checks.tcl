@@ -29,3 +29,19 @@ proc check_timing {lines floor} {
   }
   return $failures
 }
+
+# every spare still there with the master that it had before the stage
+proc check_spares_kept {masters} {
+  set failures {}
+  set block [ord::get_db_block]
+  dict for {name master} $masters {
+    if {![string match spare_* $name]} { continue }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend failures "$name was removed"
+    } elseif {[[$inst getMaster] getName] ne $master} {
+      lappend failures "$name is [[$inst getMaster] getName], was $master"
+    }
+  }
+  return $failures
+}
