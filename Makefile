@@ -83,6 +83,7 @@ model:
 help:
 	@echo "make synth | floorplan | global-place | place | ci | bench | bench-depths | mutants | coverage | early | check-floorplan | vt-mix | model"
 	@echo "     ci-flow | flow-selftest | flow-image | flow-congestion | flow-clean"
+	@echo "     revc-src | revc-bench | revc-mutants | revc-coverage | revc-synth"
 	@echo "variables: REPLAY_DEPTH=$(REPLAY_DEPTH) CORE_UTILIZATION=$(CORE_UTILIZATION) THREADS=$(THREADS)"
 
 include flow/flow.mk
@@ -95,6 +96,9 @@ include scripts/checks.mk
 
 # revision B (GOOD_MASK_B) sources and function sign-off
 include eco/revb.mk
+
+# revision C (CTRL.NO_INSTALL) sources, function sign-off and synthesis
+include eco/revc.mk
 
 # revision B: resynthesis and the physical ECO
 include eco/eco.mk

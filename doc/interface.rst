@@ -191,6 +191,8 @@ Byte strobes are honoured per byte lane. ``bresp`` and ``rresp`` are always OKAY
 Register      Offset  Access  Contents                                                          Reset
 ============  ======  ======  ================================================================  =====
 CTRL          0x00    RW      bit 0 enable (0 passes every reference)                           0
+CTRL          0x00    RW      revision C: bit 0 enable, bit 1 NO_INSTALL (1 installs no         0
+                              forwarding response)
 GOOD_MASK     0x04    RW      bits 3:0 good-color mask                                          0
 HEAP_BASE     0x08    RW      bits 17:0, address bits 59:42 of the heap window                  0
 FLUSH         0x0C    W       bit 0 flushes the TLBs, bit 1 the forwarding cache; reads 0
@@ -346,3 +348,46 @@ phase change                            tables, FLUSH, STATUS.busy read as 0, th
 
 From the B response of the first mask write to the W handshake of the second, loads are judged with the first mask
 new and the second old. Inside each write's own window a load may already see its new value. The reasons for the rules are in the revision B section of ``doc/spec.rst``.
+
+Revision C
+----------
+
+Revision C is revision B with NO_INSTALL, bit 1 of CTRL. While it is 1, relocated forwarding responses still resolve
+every load waiting on them, but they are not written into the forwarding cache. Everything above holds for revision C
+with the changes below.
+
+CTRL takes ``wdata[1:0]`` when ``wstrb[0]`` is 1 and reads back both bits, with bits 31:2 at 0. NO_INSTALL is cleared
+by ``rst_n`` together with CTRL.enable and kept through ``axi_rst_n`` alone. In revisions A and B bit 1 reads 0 and
+ignores writes.
+
+A relocated forwarding response is installed exactly when NO_INSTALL is 0 at its install's write, which comes after
+the response is at the pins and before its miss register is released. The miss register is released at the same time
+whether or not the set is written, and STATUS fills counts it until then. The forwarding rows of the verdict, fill
+and flush rules do not change, so a load of an object that was not installed is resolved again by a kind-2 request
+once the object's miss register is released.
+
+======================================  =========================================================================
+Event                                   Outcome in revision C
+======================================  =========================================================================
+relocated response, NO_INSTALL 1        every load waiting on it gets its writeback with the to-offset; the
+                                        object is not installed, and its next lookup after the miss register
+                                        is released sends a new kind-2 request
+relocated response, NO_INSTALL 0        as in revision B: the object is installed and later lookups hit until
+                                        it is replaced or flushed
+NO_INSTALL write against a response     a response at the pins in or after the first ``clk`` cycle with
+                                        ``bvalid`` 1 follows the new value; one whose miss register is released
+                                        before the W handshake edge follows the old; any other may follow either
+entries cached before NO_INSTALL is     they keep hitting, and none is replaced while the bit is 1
+set
+FLUSH bit 1 with NO_INSTALL 1           the walk clears the cache as before and STATUS.busy clears as before;
+                                        until the bit is cleared, every lookup sends a kind-2 request or takes
+                                        the response of a miss register that holds its object
+lookup of an object whose miss          takes the held response, as in revision B, whatever NO_INSTALL holds
+register is still held
+``rst_n``                               clears NO_INSTALL with CTRL.enable
+``axi_rst_n`` alone                     NO_INSTALL keeps its value; a write cut off by the reset may be lost
+======================================  =========================================================================
+
+Unrelocated responses and page-state responses are never installed into the forwarding cache, in any revision, and
+NO_INSTALL does not change the TLBs. With NO_INSTALL set, lookups of objects not already cached are limited by the
+four fills that can be outstanding. The reasons for these rules are in the revision C section of ``doc/spec.rst``.

@@ -702,3 +702,151 @@ The bench and the reference model of revision B come from ``eco/tb.patch``. The 
 and tracks GOOD_MASK_B like the other registers, and the bench draws good colors from either mask. A twelfth run,
 ``masks``, works through every pair of mask values, the register's strobes, queued entries, the phase change and each
 reset with GOOD_MASK_B set. ``tb/plan.rst`` lists what each run checks and the mutant and coverage results.
+
+Revision C: NO_INSTALL
+----------------------
+
+Revision C lets software keep new entries out of the forwarding cache. It adds NO_INSTALL as bit 1 of CTRL to
+revision B. While the bit is 1, a forwarding response still resolves every load that waits on it, but its object is
+not written into the forwarding cache, so the next lookup of that object misses and fetches the entry again. The
+TLBs and their page-state installs, the flush walks, the color rule of revision B and every other rule stay as they
+are. ``eco/revc_rtl.patch`` follows revision B's two patches on the copy of the frozen sources (``make revc-src``
+writes it to ``build/revc/src/``), and ``signoff/rbu_revc.toml`` signs it off against the same limits. Revision C is
+made as a metal-only change of revision B's final database, so the logic change is kept to what rewiring spare cells
+can build.
+
+Register
+~~~~~~~~
+
+=====  ==========  ======  =====  =================================================================
+Bit    Name        Access  Reset  Meaning
+=====  ==========  ======  =====  =================================================================
+0      enable      RW      0      as in revision A
+1      NO_INSTALL  RW      0      1: relocated forwarding responses are not written into the cache
+=====  ==========  ======  =====  =================================================================
+
+CTRL takes ``wdata[1:0]`` when ``wstrb[0]`` is 1, so every CTRL write sets both bits, and software that changes one
+of them writes the other with its current value. NO_INSTALL reads back in bit 1. In revisions A and B bit 1 reads 0
+and ignores writes, as every unused bit does, so software can tell revision C apart by writing the bit and reading it
+back. The bit is the flop ``no_install`` in ``rbu_regs``, written by the same decode as ``ctrl_enable``. It has no
+pipe copy, because its only user is the install logic of the correction pipeline.
+
+Installs
+~~~~~~~~
+
+A relocated forwarding response wakes its entries and starts its install exactly as in revision B. The install
+engine reads the set, merges the new way and waits for its write slot as before. In that slot the install's macro
+write enables are held low when NO_INSTALL is 1, so the set keeps its old contents. The engine still signals done in
+that slot, and the miss register is released in the next cycle, as the release table under "Fills" gives. Whether a
+response is installed therefore depends only on NO_INSTALL in the cycle of its write slot. Its value when the response
+arrives or when the set is read does not matter.
+
+This covers an install that is already past its read when the bit changes. Set between the read and the write, the
+bit drops the write and the handshake completes. Cleared between them, it lets the write go ahead with the word
+captured at the read, which still matches the set, because installs are done one at a time and the flush walk waits
+for them, so nothing else writes the set in between.
+
+Entries already in the cache are not touched. They keep hitting while NO_INSTALL is 1, and since no install runs,
+none of them is replaced either. A FLUSH of the forwarding cache clears them as before, because the walk writes the
+tag macro through a write-enable term of its own. After such a flush with NO_INSTALL set, the cache stays empty until
+software clears the bit, and every lookup fetches its entry. The flush drain waits for the installs exactly as in
+revision B, and a dropped install ends as quickly as a written one, so STATUS.busy clears in the same time.
+
+While NO_INSTALL is 1, every lookup of a relocated object that is not already cached costs a fill, unless it finds
+the object's miss register still held. At most four fills are outstanding, so such lookups run at the pace of the
+fill port. The rate of one lookup per cycle holds for hits, as before.
+
+When the write takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CTRL write is applied on the ``clk`` edge after the later of the AW and W handshakes, one ``clk`` cycle before
+``bvalid`` rises. NO_INSTALL acts from that edge, since it has no pipe copy to load. An install whose write slot is
+in a cycle that begins at that edge or later follows the new value, and one whose slot is in an earlier cycle the old.
+The write slot lies between the cycle in which the response is at the pins and the release of its miss register, so
+the window of a register write carries over:
+
+- A response that arrives in or after the first ``clk`` cycle in which ``bvalid`` is 1 is installed according to the
+  new value.
+- A response whose miss register is released before the W handshake edge was installed according to the old value.
+  STATUS counts the register in its fills field until the release.
+- Any other response may follow either value.
+
+Why only the write enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss register leaves its install state only on the engine's done signal, which is the write slot itself. Gating
+the install request or the done would leave each relocated response's miss register held. After four of them every
+new miss would wait in NO_MR forever, replayed loads would never get their result, and a FLUSH would never leave
+busy. Gating the whole tag write enable would also stop the flush walk, and dropping the response's relocated bit
+would turn every waiting load into a late trap. The engine's states, its read and write slots and the done handshake
+are therefore unchanged, and only the install's term of the write enables is gated:
+
+.. code-block:: text
+
+   tag_we     = walk_fwd || (write_go && !no_install)
+   data_we[d] = write_go && !no_install && (install_way[1] == d)
+   tag_ce     = walk_fwd || lookup_m || read_go || write_go
+   data_ce[d] = lookup_m || read_go || (write_go && (install_way[1] == d))
+
+The chip enables, addresses and write data keep revision B's form. A metal-only edit can only put gates in front of
+the existing write-enable pins, and the equivalence check compares every macro input. A dropped write slot is
+therefore a read of the install's set. That read changes nothing that is used: the macros' read data is used only by
+the tag compare and way select of a lookup in the C stage and by the merge in INSTALL_CAPTURE, each in the cycle after
+its own read. A write slot needs an M stage without a lookup and is followed by INSTALL_IDLE, so the cycle after it
+has neither.
+
+In the netlist the change is one flop with its write mux, one more read-data term for CTRL, an AND gate in front of
+each data macro's write enable, and an and-or gate in front of the tag macro's, which keeps the walk's term beside the
+gated install term. The
+flop is on ``clk`` and takes its write data from the ``axi_clk`` flops of the AXI slave, so it has the same hold
+exposure as GOOD_MASK_B's flops had in revision B, and only spare cells can repair it.
+
+Example
+~~~~~~~
+
+With CTRL = 0b01, a load of object X on a relocating page replays, misses the forwarding cache and sends a kind-2
+request. The response gives the to-offset, the load is written back with it, and X is installed. A later load of X
+hits and is written back without a fill. Software then writes CTRL = 0b11. A load of object Z takes the same path and
+gets its writeback, but Z is not installed. A second load of Z after Z's miss register is released sends another
+kind-2 request for Z, while loads of X still hit. A FLUSH of the forwarding cache now clears X too, and from then on
+every lookup fetches its entry. After software writes CTRL = 0b01 again, the next response for Z is installed and the
+load after it hits.
+
+Resets
+~~~~~~
+
+A core reset clears NO_INSTALL on the same edge as CTRL.enable, so after a reset revision C behaves as revision B
+until software sets the bit. An AXI reset alone leaves NO_INSTALL as it is. A CTRL write cut off by either reset may
+be lost, or land after a core reset, exactly as for the other registers. The walk after a core reset writes the tag
+macro whatever the bit holds. The minimum reset lengths do not change.
+
+Verification
+~~~~~~~~~~~~
+
+The bench and the reference model of revision C come from ``eco/revc_tb.patch``, applied after revision B's. The model
+decides each install from NO_INSTALL as the window above allows and reads CTRL back with both bits. Revision B's runs
+must pass on revision C. Its ``axi`` run now expects bit 1 to read back, and the ``axi`` and ``random`` runs set
+NO_INSTALL at random with every CTRL write, which no check of theirs depends on. Sign-off takes at most twelve runs and
+revision B has twelve, so a run ``no_install`` takes the place of the second random seed (``random +seed=3``). The
+``no_install`` run must cover:
+
+- the reset value and the read-back: CTRL reads 0 after a core reset, reads back 0b10, 0b11 and 0b01 after those
+  writes, ignores a write with ``wstrb[0]`` at 0, keeps its value through an AXI reset alone and is cleared by a core
+  reset;
+- fetching again: with NO_INSTALL set, a relocated object whose miss register has been released (STATUS fills reads
+  0) is requested again by its next lookup, and the writeback carries the to-offset of the new response, which the
+  bench changes in its table in between. After the bit is cleared, the object is installed by its next response and
+  the lookup after that hits without a request;
+- the write window: NO_INSTALL writes whose handshakes fall in every cycle from a few cycles before to a few cycles
+  after a relocated response, each outcome checked exactly outside the window and either accepted inside it;
+- the hang cases: NO_INSTALL set while four relocated misses are in flight, with more misses of other objects waiting
+  in NO_MR behind them; set between an install's read and its write, by sweeping the write over the cycles after a
+  response; and then a FLUSH of both structures. Every replayed load must get its result, STATUS fills must return
+  to 0 and STATUS.busy to 0 within the bench's time-out, and after the flush no lookup may hit an entry installed
+  before it. The bench changes every relocated object's to-offset in its table before the FLUSH, so a stale hit shows
+  as a wrong writeback.
+
+The install rules with NO_INSTALL are also model-checked in Murphi (``models/``), where the bit may change in any
+step, including between an install's read and its write. The model holds the rule above without a counterexample, and
+each wrong place for the gate (the install request, the done, the whole tag write enable or the relocated bit) ends
+in a hang, a stale entry or a wrong late trap there.

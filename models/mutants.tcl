@@ -234,6 +234,77 @@ begin
           undefine queue[j].retry;}
   {}
   {every replayed load gets its result}
+
+  pipe_no_install_holds_offer pipeline
+  {  LOAD_BUDGET: 5;
+  NO_INSTALL_WRITES: 0;
+@@
+      if isundefined(install.mr) & !mr_free(k) & !released[k]
+         & miss_regs[k].kind = KIND_FWD & miss_regs[k].state = RSP_DONE then}
+  {  LOAD_BUDGET: 4;
+  NO_INSTALL_WRITES: 2;
+@@
+      if isundefined(install.mr) & !mr_free(k) & !released[k] & !no_install
+         & miss_regs[k].kind = KIND_FWD & miss_regs[k].state = RSP_DONE then}
+  {every miss register leaves its install state}
+
+  pipe_no_install_holds_done pipeline
+  {  LOAD_BUDGET: 5;
+  NO_INSTALL_WRITES: 0;
+@@
+  elsif install.phase = INSTALL_WAIT then
+    install.wait := install.wait + 1;
+  else}
+  {  LOAD_BUDGET: 4;
+  NO_INSTALL_WRITES: 2;
+@@
+  elsif install.phase = INSTALL_WAIT then
+    install.wait := install.wait + 1;
+  elsif no_install then
+  else}
+  {deadlock|every replayed load gets its result}
+
+  pipe_no_install_stops_walk pipeline
+  {  LOAD_BUDGET: 5;
+  NO_INSTALL_WRITES: 0;
+@@
+      for w: way_t do
+        undefine fwd_cache[w].tag;
+        fwd_cache[w].stale := false;
+      end;}
+  {  LOAD_BUDGET: 4;
+  NO_INSTALL_WRITES: 2;
+@@
+      for w: way_t do
+        if !no_install then
+          undefine fwd_cache[w].tag;
+          fwd_cache[w].stale := false;
+        endif;
+      end;}
+  {no stale table entry after the flush|stale forwarding entry hit}
+
+  pipe_no_install_drops_relocated pipeline
+  {  LOAD_BUDGET: 5;
+  NO_INSTALL_WRITES: 0;
+@@
+        elsif queue[j].state = FWD_WAIT & queue[j].mr = waking then
+          undefine queue[j].mr;
+          if miss_regs[waking].relocated then}
+  {  LOAD_BUDGET: 4;
+  NO_INSTALL_WRITES: 2;
+@@
+        elsif queue[j].state = FWD_WAIT & queue[j].mr = waking then
+          undefine queue[j].mr;
+          if miss_regs[waking].relocated & !no_install then}
+  {late trap for a load that has a good result}
+}
+
+# every mutant asked for by name must exist
+foreach name $only {
+  if {[lsearch -exact [lmap {n m o b e} $mutants {set n}] $name] < 0} {
+    puts "$name: ERROR no such mutant"
+    exit 1
+  }
 }
 
 set survivors 0

@@ -9,7 +9,9 @@ const
   TLB_FORCE_AGE: 3;
   INSTALL_FORCE_WAIT: 2;
   WALK_CYCLES: 1;
+  -- make builds pipeline_no_install with 4 loads and 2 NO_INSTALL writes
   LOAD_BUDGET: 5;
+  NO_INSTALL_WRITES: 0;
 
 type
   lane_t: 0..LANES-1;
@@ -28,6 +30,7 @@ type
   age_t: 0..TLB_FORCE_AGE;
   wait_t: 0..INSTALL_FORCE_WAIT;
   walk_t: 0..WALK_CYCLES;
+  write_budget_t: 0..NO_INSTALL_WRITES;
 
   page_state_t: enum { FREE_PAGE, PLAIN, RELOCATING };
   verdict_t: enum { NONE, VD_TRAP, REPLAY };
@@ -149,6 +152,7 @@ var
   pending: pending_t;
   fwd_cache: array [way_t] of fwd_way_t;
   install: install_t;
+  install_idle: boolean;
 
   ready: boolean;
   busy: boolean;
@@ -161,6 +165,10 @@ var
 
   -- flagged loads the testbench may still present
   loads_left: 0..LOAD_BUDGET;
+
+  -- CTRL.NO_INSTALL and the writes of it the testbench may still make
+  no_install: boolean;
+  no_install_writes: write_budget_t;
 
 -- functions
 
@@ -301,11 +309,13 @@ begin
   wake_count := 0;
   undefine pending;
   undefine install;
+  install_idle := false;
   ready := false;
   busy := true;
   flush_pending := false;
   walk := 0;
   outstanding := 0;
+  no_install := false;
 end;
 
 ruleset setup: 0..2 do
@@ -327,6 +337,7 @@ startstate "tables"
   for p: page_t do victim[p] := 0; end;
   reset_done := false;
   loads_left := LOAD_BUDGET;
+  no_install_writes := NO_INSTALL_WRITES;
 end;
 end;
 
@@ -600,6 +611,9 @@ begin
           if !isundefined(fwd_cache[w].tag) & fwd_cache[w].tag = queue[issue].object then
             compare.hit := true;
             compare.data := fwd_cache[w].data;
+            if fwd_cache[w].stale & !busy then
+              error "stale forwarding entry hit";
+            endif;
           endif;
         end;
         queue[issue].state := IN_COMPARE;
@@ -742,11 +756,28 @@ begin
   elsif install.phase = INSTALL_WAIT then
     install.wait := install.wait + 1;
   else
-    fwd_cache[install.way].tag := miss_regs[install.mr].address;
-    fwd_cache[install.way].data := miss_regs[install.mr].address;
-    fwd_cache[install.way].stale := miss_regs[install.mr].stale;
+    -- NO_INSTALL drops the write but not the slot, so the register is released as always
+    if !no_install then
+      fwd_cache[install.way].tag := miss_regs[install.mr].address;
+      fwd_cache[install.way].data := miss_regs[install.mr].address;
+      fwd_cache[install.way].stale := miss_regs[install.mr].stale;
+    endif;
     released[install.mr] := true;
     undefine install;
+  endif;
+
+  -- The engine is idle for one cycle after a write, so a waiting register may
+  -- see one cycle without an install, never two.
+  if isundefined(install.mr)
+     & exists k: mr_t do
+         !mr_free(k) & !released[k] & miss_regs[k].kind = KIND_FWD & miss_regs[k].state = RSP_DONE
+       end then
+    if install_idle then
+      error "every miss register leaves its install state";
+    endif;
+    install_idle := true;
+  else
+    install_idle := false;
   endif;
 
   -- fill response pin register into its miss register
@@ -927,6 +958,18 @@ rule "core reset"
 begin
   clear_unit();
   reset_done := true;
+end;
+
+-- A CTRL write may flip NO_INSTALL between any two cycles, also between an
+-- install's read and its write. The writes are counted, so that the bit stays
+-- at its last value for good and a hang that only a later write would end is
+-- seen as a deadlock.
+rule "NO_INSTALL write"
+  no_install_writes > 0
+==>
+begin
+  no_install := !no_install;
+  no_install_writes := no_install_writes - 1;
 end;
 
 -- properties

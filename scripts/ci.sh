@@ -12,7 +12,7 @@ mkdir -p "$CI_DIR"
 rm -f "$CI_DIR"/*.passed "$CI_DIR"/*.failed "$CI_DIR"/rtl.log
 
 FLOW_STEPS="flow place spares-scan early floorplan vt-mix scan-shift"
-RTL_STEPS="bench revb-bench bench-depths abstract-pins mutants coverage xcheck"
+RTL_STEPS="bench revb-bench revc-bench bench-depths abstract-pins mutants coverage xcheck"
 
 step() {
     local lane=$1 name=$2
@@ -31,6 +31,7 @@ step() {
 rtl_lane() {
     step rtl bench make bench
     step rtl revb-bench make revb-bench
+    step rtl revc-bench make revc-bench
     step rtl bench-depths make bench-depths
     step rtl abstract-pins make abstract-pins abstract-pins-cases
     step rtl mutants make mutants
