@@ -20,26 +20,28 @@ CONFIG       := signoff/rbu.toml
 .PHONY: all help ci bench mutants coverage early check-floorplan vt-mix model signoff
 all: place
 
-# Both revisions from a clean checkout: revision A to GDS, revision B's ECO on
-# A's routed and recovered database, then each revision's sign-off and our own
-# checks. The two halves run side by side once A is recovered, and the
-# release's targets are judged on both at the end.
-REVISION_LOGS := $(BLOCK_BUILD)/logs $(BUILD)/revb/logs
+# Every revision from a clean checkout: revision A to GDS, revision B's ECO on
+# A's routed and recovered database, revision C's metal-only edit on B's final
+# database, then each revision's sign-off and our own checks. The three run
+# side by side once A is recovered, and the release's targets are judged on
+# all of them at the end.
+REVISION_LOGS := $(BLOCK_BUILD)/logs $(BUILD)/revb/logs $(BUILD)/revc/logs
 
 signoff:
 	@rm -f $(addsuffix /signoff.log,$(REVISION_LOGS)) $(addsuffix /checks.txt,$(REVISION_LOGS)); \
 	start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory recover || status=1; \
-	if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory -k -j 2 base-signoff eco-signoff || status=1; fi; \
+	if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory -k -j 3 base-signoff eco-signoff revc-signoff || status=1; fi; \
 	if [ $$status -ne 0 ]; then \
 	  echo "release-targets FAIL: not run, since a revision's build or sign-off stopped and its figures would be an older run's"; \
 	else \
 	$(MAKE) --no-print-directory power-area POWER_AREA_REVISION=A > $(BUILD)/power-area-a.log 2>&1 \
 	  && $(MAKE) --no-print-directory power-area POWER_AREA_REVISION=B > $(BUILD)/power-area-b.log 2>&1 \
+	  && $(MAKE) --no-print-directory power-area POWER_AREA_REVISION=C > $(BUILD)/power-area-c.log 2>&1 \
 	  && $(MAKE) --no-print-directory release-targets 2>&1 | tee $(BUILD)/release-targets.log \
-	  || { echo "release-targets FAIL, see $(BUILD)/power-area-a.log, power-area-b.log and release-targets.log"; status=1; }; \
+	  || { echo "release-targets FAIL, see $(BUILD)/power-area-a.log, power-area-b.log, power-area-c.log and release-targets.log"; status=1; }; \
 	fi; \
-	echo "=== both revisions in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	echo "=== every revision in $$(( ($$(date +%s) - start) / 60 )) min"; \
 	for logs in $(REVISION_LOGS); do \
 	  echo "--- own checks, $$logs"; cat $$logs/checks.txt 2>/dev/null || { echo "no checks.txt"; status=1; }; \
 	done; \
@@ -102,6 +104,9 @@ include eco/revc.mk
 
 # revision B: resynthesis and the physical ECO
 include eco/eco.mk
+
+# revision C: the metal-only edit on revision B
+include eco/metal.mk
 
 # hand-off views: GDS, abstract, Liberty, netlists, SPEF and SDC
 include flow/views.mk

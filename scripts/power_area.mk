@@ -1,11 +1,16 @@
-# Power, leakage, area and hold cells of a final database, and the targets of release 1.1
+# Power, leakage, area and hold cells of a final database, and the targets of release 1.2
 
 .PHONY: power-area release-targets power-area-cases
 
-# One revision per run. POWER_AREA_REVISION=B takes revision B's database and sign-off folder,
-# and both revisions take the base's stage databases for the hold cells' origin.
+# One revision per run. POWER_AREA_REVISION=B or C takes that revision's database and sign-off
+# folder, and every revision takes the base's stage databases for the hold cells' origin.
 POWER_AREA_REVISION ?= A
-ifeq ($(POWER_AREA_REVISION),B)
+ifeq ($(POWER_AREA_REVISION),C)
+POWER_AREA_ODB      ?= $(BUILD)/revc/6_final.odb
+POWER_AREA_SIGNOFF  ?= $(BUILD)/signoff/revc
+POWER_AREA_OUT      ?= $(BUILD)/power-area/revc
+POWER_AREA_CONFIG   ?= signoff/rbu_revc.toml
+else ifeq ($(POWER_AREA_REVISION),B)
 POWER_AREA_ODB      ?= $(BUILD)/revb/6_final.odb
 POWER_AREA_SIGNOFF  ?= $(BUILD)/signoff/revb
 POWER_AREA_OUT      ?= $(BUILD)/power-area/revb
@@ -32,14 +37,16 @@ power-area:
 	  --command '$(POWER_AREA_COMMAND)' --out $(POWER_AREA_OUT) --json $(POWER_AREA_JSON) \
 	  --openroad $(OPENROAD) --jobs $(POWER_AREA_JOBS) 2>&1 | tee $(POWER_AREA_OUT)/power_area.log
 
-# Release 1.1 against release 1.0.1, revision A judged and revision B beside it
-RELEASE_REFERENCE ?= runs/power-area-1.0.1.json
-RELEASE_FIGURES   ?= $(BUILD)/power-area/$(DESIGN)/figures.json $(BUILD)/power-area/revb/figures.json
-RELEASE_PINS      ?= $(BUILD)/abstract-pins/$(DESIGN)/pins.txt $(BUILD)/abstract-pins/revb/pins.txt
+# Release 1.2 against release 1.1, each target judged on its revisions and the others beside
+RELEASE_REFERENCE ?= runs/power-area-1.1.json
+RELEASE_FIGURES   ?= $(foreach folder,$(DESIGN) revb revc,$(BUILD)/power-area/$(folder)/figures.json)
+RELEASE_PINS      ?= $(foreach folder,$(DESIGN) revb revc,$(BUILD)/abstract-pins/$(folder)/pins.txt)
+RELEASE_SPARES    ?= $(BLOCK_BUILD)/logs/check_spares.log
+RELEASE_METAL     ?= $(BUILD)/signoff/revc/report.json
 
 release-targets:
 	$(PYTHON) scripts/release_targets.py --reference $(RELEASE_REFERENCE) --figures $(RELEASE_FIGURES) \
-	  --pins $(RELEASE_PINS) --pending signoff/pending
+	  --pins $(RELEASE_PINS) --spares $(RELEASE_SPARES) --metal-report $(RELEASE_METAL) --pending signoff/pending
 
 # The cases of power_area.py need revision A's final database and sign-off run, and revision B's
 # database as the wrong one.

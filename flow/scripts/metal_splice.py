@@ -1,0 +1,75 @@
+# Splices the routed nets of a metal-only edit into the edited layout
+
+import os
+import sys
+
+import odb
+
+edited_odb = os.environ["METAL_EDITED_ODB"]
+nets_file = os.environ["METAL_NETS"]
+routed_odb = os.environ["METAL_ROUTED_ODB"]
+result_odb = os.environ["METAL_RESULT_ODB"]
+
+with open(nets_file) as handle:
+    changed = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+
+routed = odb.dbDatabase.create()
+odb.read_db(routed, routed_odb)
+source = routed.getChip().getBlock()
+
+# The edited layout takes the new wires and every other wire stays as it was.
+# A wire is appended as coded, with layers, vias and pins by their ids, which
+# the two databases share since the scratch layout was made from this one.
+layout = odb.dbDatabase.create()
+odb.read_db(layout, edited_odb)
+target = layout.getChip().getBlock()
+source_vias = [via.getName() for via in source.getVias()]
+target_vias = [via.getName() for via in target.getVias()]
+if source_vias != target_vias:
+    sys.exit(f"metal splice: the router made block vias ({len(source_vias)} against {len(target_vias)})")
+
+
+def decoded(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    steps = []
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return steps
+        step = [opcode]
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            step.append(decoder.getLayer().getName())
+        elif opcode == odb.dbWireDecoder.POINT:
+            step.extend(decoder.getPoint())
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            step.extend(decoder.getPoint_ext())
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            step.append(decoder.getTechVia().getName())
+        elif opcode == odb.dbWireDecoder.VIA:
+            step.append(decoder.getVia().getName())
+        elif opcode == odb.dbWireDecoder.ITERM:
+            step.append(decoder.getITerm().getName())
+        elif opcode == odb.dbWireDecoder.BTERM:
+            step.append(decoder.getBTerm().getName())
+        steps.append(tuple(step))
+
+
+for name in changed:
+    source_net = source.findNet(name)
+    target_net = target.findNet(name)
+    if source_net is None or target_net is None:
+        sys.exit(f"metal splice: no net {name}")
+    source_wire = source_net.getWire()
+    if source_wire is None:
+        sys.exit(f"metal splice: {name} has no wire after routing")
+    old = target_net.getWire()
+    if old is not None:
+        odb.dbWire_destroy(old)
+    wire = odb.dbWire_create(target_net)
+    wire.append(source_wire)
+    if decoded(wire) != decoded(source_wire):
+        sys.exit(f"metal splice: the wire of {name} differs after the copy")
+
+odb.write_db(layout, result_odb)
+print(f"metal splice: {len(changed)} wires spliced into {result_odb}")
