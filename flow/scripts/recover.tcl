@@ -768,6 +768,34 @@ for {set round 1} {$round <= 20 && [wns_ss_ps] < $trim_target} {incr round} {
   foreach inst $back { $inst swapMaster [$db findMaster [dict get $trimmed [$inst getName]]] }
   puts [format "recover: trim round %d, %d cells back to their old flavour, WNS at ss %.1f ps" $round [llength $back] [wns_ss_ps]]
 }
+
+# A path that the post-route repair left under the target, with none of its
+# cells swapped here, gains nothing from the trim. Its LVT cells then take
+# SLVT, which keeps the pin shapes as well. One base left a path from a
+# delayed port leaf to a cloned clock gate's enable at -1.9 ps this way.
+set sped 0
+for {set round 1} {$round <= 10 && [wns_ss_ps] < $trim_target} {incr round} {
+  set faster {}
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 4 \
+                    -unique_paths_to_endpoint -slack_max $trim_target] {
+    foreach pin [[$path_end path] pins] {
+      if {[catch {sta::sta_to_db_inst [lindex [get_cells -quiet -of_objects $pin] 0]} inst]} { continue }
+      set name [$inst getName]
+      set now [[$inst getMaster] getName]
+      if {[dict exists $trimmed $name] || [string match spare_* $name] || ![string match *_ASAP7_75t_L $now]} { continue }
+      set fast [$db findMaster [regsub {_L$} $now _SL]]
+      if {$fast eq "NULL" || [$inst isDoNotTouch]} { continue }
+      lappend faster $inst
+      dict set trimmed $name $now
+    }
+  }
+  if {$faster eq {}} { break }
+  foreach inst $faster { $inst swapMaster [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]] }
+  incr sped [llength $faster]
+  puts [format "recover: SLVT round %d, %d cells to SLVT, WNS at ss %.1f ps" $round [llength $faster] [wns_ss_ps]]
+}
+lappend trim_lines "5_recover trim_slvt_cells $sped"
+
 lappend trim_lines "5_recover trim_cells [dict size $trimmed]" [format "5_recover trim_after_wns_ps_ss %.1f" [wns_ss_ps]]
 if {[dict size $trimmed]} {
   set routed_db [odb::dbDatabase_create]
@@ -775,9 +803,10 @@ if {[dict size $trimmed]} {
   set routed_block [[$routed_db getChip] getBlock]
   dict for {name master} $trimmed {
     set inst [$routed_block findInst $name]
-    set old [$routed_db findMaster $master]
-    if {$inst eq "NULL" || $old eq "NULL"} { error "recover: trim cannot find $name or $master in the routed database" }
-    $inst swapMaster $old
+    set now [[[ord::get_db_block] findInst $name] getMaster]
+    set new [$routed_db findMaster [$now getName]]
+    if {$inst eq "NULL" || $new eq "NULL"} { error "recover: trim cannot find $name or [$now getName] in the routed database" }
+    $inst swapMaster $new
   }
   odb::write_db $routed_db $results/5_recover.routed.odb
   odb::dbDatabase_destroy $routed_db
