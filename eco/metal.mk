@@ -41,7 +41,8 @@ $(METAL_SIGS)/route.sig: $(REVC_BUILD)/5_metal_edit.odb FORCE
 	  POSTROUTE_DRT_END_ITERATION=$(POSTROUTE_DRT_END_ITERATION)
 
 $(METAL_SIGS)/report.sig: $(REVC_BUILD)/6_final.odb FORCE
-	@$(STAMP) $@ $< $(REVC_BUILD)/6_final.spef $(SDC_FUNC) $(SDC_SHIFT) flow/scripts/eco_report.tcl \
+	@$(STAMP) $@ $< $(REVC_BUILD)/6_final.spef $(REVC_BUILD)/reports/metal_edit.txt $(SDC_FUNC) $(SDC_SHIFT) \
+	  flow/scripts/eco_report.tcl flow/scripts/metal_paths.tcl \
 	  flow/scripts/report.tcl flow/scripts/platform.tcl -- PLACE_VT="$(PLACE_VT)" RECOVER_VT="$(RECOVER_VT)"
 
 $(METAL_SIGS)/gds.sig: $(REVC_BUILD)/6_final.odb FORCE
@@ -72,7 +73,12 @@ $(REVC_BUILD)/reports/6_revc.timing.txt: $(METAL_SIGS)/report.sig
 	$(call metal_stage,6_revc_report_shift,$(METAL_RUN) FLOW_THREADS=$(THREADS) FLOW_ECO_REPORT_NAME=revc FLOW_MODE=shift \
 	  FLOW_MODE_SDC=$(abspath $(SDC_SHIFT)) FLOW_ECO_REPORT_ODB=$(REVC_BUILD)/6_final.odb \
 	  FLOW_ECO_REPORT_SPEF=$(REVC_BUILD)/6_final.spef FLOW_ECO_REPORT_GATE=1 $(OPENROAD) -exit -no_init flow/scripts/eco_report.tcl)
-	@cat $(REVC_BUILD)/reports/5_eco.timing_revc.{func,shift}.txt > $@.partial && mv $@.partial $@
+	$(call metal_stage,6_revc_paths_func,$(METAL_RUN) FLOW_THREADS=$(THREADS) FLOW_MODE=func \
+	  FLOW_MODE_SDC=$(abspath $(SDC_FUNC)) $(OPENROAD) -exit -no_init flow/scripts/metal_paths.tcl)
+	$(call metal_stage,6_revc_paths_shift,$(METAL_RUN) FLOW_THREADS=$(THREADS) FLOW_MODE=shift \
+	  FLOW_MODE_SDC=$(abspath $(SDC_SHIFT)) $(OPENROAD) -exit -no_init flow/scripts/metal_paths.tcl)
+	@cat $(REVC_BUILD)/reports/5_eco.timing_revc.{func,shift}.txt $(REVC_BUILD)/reports/6_revc.endpoints.{func,shift}.txt \
+	  > $@.partial && mv $@.partial $@
 	@cat $@
 
 $(REVC_BUILD)/final.gds: $(METAL_SIGS)/gds.sig

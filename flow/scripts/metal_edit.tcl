@@ -207,6 +207,11 @@ foreach name $::spares_used {
 puts $handle "nets_changed [expr {[llength $routed] + [llength $emptied]}]"
 puts $handle "nets_routed [llength $routed]"
 foreach name $routed { puts $handle "routed $name" }
+foreach pin [list "[$flop getName]/D" u_backend.u_correction.u_tag.u_macro/we_in \
+               u_backend.u_correction.u_data0.u_macro/we_in u_backend.u_correction.u_data1.u_macro/we_in \
+               "[$read_flop getName]/D"] {
+  puts $handle "endpoint $pin"
+}
 foreach name $emptied { puts $handle "emptied $name" }
 close $handle
 puts "metal edit: [llength $::spares_used] spares, [llength $routed] nets to route, [llength $emptied] left with one pin"
