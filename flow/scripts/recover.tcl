@@ -770,29 +770,52 @@ for {set round 1} {$round <= 20 && [wns_ss_ps] < $trim_target} {incr round} {
 }
 
 # A path that the post-route repair left under the target, with none of its
-# cells swapped here, gains nothing from the trim. Its LVT cells then take
-# SLVT, which keeps the pin shapes as well. One base left a path from a
-# delayed port leaf to a cloned clock gate's enable at -1.9 ps this way.
+# cells swapped here, gains nothing from the trim. Its LVT cells may then take
+# SLVT, which keeps the pin shapes as well, one cell at a time: each LVT cell of
+# the worst path is tried, the one that gains its endpoint the most without
+# lowering the design's WNS is kept, and the rest go back. SLVT leaks about ten
+# times LVT, and taking every LVT cell of every path under the target cost one
+# base 12 uW at SS for 106 cells, over the leakage target.
+proc endpoint_slack {pin} {
+  set path [find_timing_paths -to $pin -path_delay max -scenes ss -group_path_count 1]
+  return [sta::time_sta_ui [$path slack]]
+}
 set sped 0
-for {set round 1} {$round <= 10 && [wns_ss_ps] < $trim_target} {incr round} {
-  set faster {}
-  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 4 \
-                    -unique_paths_to_endpoint -slack_max $trim_target] {
-    foreach pin [[$path_end path] pins] {
-      if {[catch {sta::sta_to_db_inst [lindex [get_cells -quiet -of_objects $pin] 0]} inst]} { continue }
-      set name [$inst getName]
-      set now [[$inst getMaster] getName]
-      if {[dict exists $trimmed $name] || [string match spare_* $name] || ![string match *_ASAP7_75t_L $now]} { continue }
-      set fast [$db findMaster [regsub {_L$} $now _SL]]
-      if {$fast eq "NULL" || [$inst isDoNotTouch]} { continue }
-      lappend faster $inst
-      dict set trimmed $name $now
+set tried [dict create]
+for {set step 1} {$step <= 100 && [wns_ss_ps] < $trim_target} {incr step} {
+  set worst [lindex [find_timing_paths -path_delay max -scenes ss -group_path_count 1 -sort_by_slack] 0]
+  set endpoint [[$worst path] pin]
+  set candidates {}
+  foreach pin [[$worst path] pins] {
+    if {[catch {sta::sta_to_db_inst [lindex [get_cells -quiet -of_objects $pin] 0]} inst]} { continue }
+    set name [$inst getName]
+    set now [[$inst getMaster] getName]
+    if {[dict exists $tried [get_full_name $endpoint]/$name] || [string match spare_* $name]} { continue }
+    if {![string match *_ASAP7_75t_L $now] || [$inst isDoNotTouch] || [$db findMaster [regsub {_L$} $now _SL]] eq "NULL"} {
+      continue
     }
+    if {[lsearch -exact $candidates $inst] < 0} { lappend candidates $inst }
   }
-  if {$faster eq {}} { break }
-  foreach inst $faster { $inst swapMaster [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]] }
-  incr sped [llength $faster]
-  puts [format "recover: SLVT round %d, %d cells to SLVT, WNS at ss %.1f ps" $round [llength $faster] [wns_ss_ps]]
+  if {$candidates eq {}} { break }
+  set wns [wns_ss_ps]
+  set base [endpoint_slack $endpoint]
+  set best ""
+  set best_slack $base
+  foreach inst $candidates {
+    set now [[$inst getMaster] getName]
+    $inst swapMaster [$db findMaster [regsub {_L$} $now _SL]]
+    set slack [endpoint_slack $endpoint]
+    if {$slack > $best_slack + 0.05 && [wns_ss_ps] >= $wns - 0.05} { set best $inst; set best_slack $slack }
+    $inst swapMaster [$db findMaster $now]
+    dict set tried [get_full_name $endpoint]/[$inst getName] 1
+  }
+  if {$best eq ""} { break }
+  set now [[$best getMaster] getName]
+  $best swapMaster [$db findMaster [regsub {_L$} $now _SL]]
+  dict set trimmed [$best getName] $now
+  incr sped
+  puts [format "recover: SLVT step %d, %s to SLVT, endpoint %.1f to %.1f ps, WNS at ss %.1f ps" $step \
+    [$best getName] $base $best_slack [wns_ss_ps]]
 }
 lappend trim_lines "5_recover trim_slvt_cells $sped"
 
