@@ -39,7 +39,7 @@ eco-gds:    $(ECO_BUILD)/final.gds
 
 $(ECO_SIGS)/eco.sig: FORCE
 	@test -f $(BASE_ODB) && test -f $(BASE_SPEF) || { echo "[eco] no base database $(BASE_ODB) or $(BASE_SPEF)"; exit 1; }
-	@$(STAMP) $@ $(BASE_ODB) $(BASE_SPEF) $(SDC_FUNC) $(SDC_SHIFT) flow/scripts/eco.tcl flow/scripts/eco_edit.tcl \
+	@$(STAMP) $@ $(BASE_ODB) $(BASE_SPEF) $(SDC_FUNC) $(SDC_SHIFT) flow/scripts/eco.tcl flow/scripts/eco_edit.tcl flow/scripts/pin_pockets.tcl \
 	  flow/scripts/strips.tcl flow/scripts/clock.tcl flow/scripts/corners.tcl \
 	  flow/scripts/report.tcl flow/scripts/checks.tcl $(COMMON_SCRIPTS) \
 	  -- MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) \

@@ -9,6 +9,7 @@ METAL_RUN   := FLOW_RESULTS=$(REVC_BUILD) FLOW_REPORTS=$(REVC_BUILD)/reports FLO
   METAL_BASE_ODB=$(abspath $(METAL_BASE_ODB)) METAL_EDITED_ODB=$(REVC_BUILD)/5_metal_edit.odb \
   METAL_NETS=$(REVC_BUILD)/reports/metal_nets.txt METAL_SCRATCH_ODB=$(REVC_BUILD)/5_metal_held.odb \
   METAL_ROUTED_ODB=$(REVC_BUILD)/5_metal_routed.odb METAL_RESULT_ODB=$(REVC_BUILD)/6_final.odb \
+  METAL_ROUTE_NETS=$(REVC_BUILD)/reports/metal_route_nets.txt METAL_KEPT=$(REVC_BUILD)/reports/metal_kept.json \
   METAL_DATA_DELAYS=$(METAL_DATA_DELAYS) METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER)
 
 .PHONY: revc-edit revc-route revc-report revc-gds revc-signoff
@@ -35,7 +36,7 @@ $(METAL_SIGS)/edit.sig: $(METAL_BASE_ODB) FORCE
 	  -- METAL_DATA_DELAYS=$(METAL_DATA_DELAYS)
 
 $(METAL_SIGS)/route.sig: $(REVC_BUILD)/5_metal_edit.odb FORCE
-	@$(STAMP) $@ $< $(REVC_BUILD)/reports/metal_nets.txt flow/scripts/metal_hold.py flow/scripts/metal_route.tcl \
+	@$(STAMP) $@ $< $(REVC_BUILD)/reports/metal_nets.txt flow/scripts/metal_hold.py flow/scripts/metal_wires.py flow/scripts/metal_route.tcl flow/scripts/pin_pockets.tcl \
 	  flow/scripts/metal_splice.py flow/scripts/metal_extract.tcl \
 	  -- METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
 	  POSTROUTE_DRT_END_ITERATION=$(POSTROUTE_DRT_END_ITERATION)

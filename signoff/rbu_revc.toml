@@ -17,14 +17,14 @@ gds = "build/revc/final.gds"
 [frozen]
 start = "build/revb/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "a metal-only revision changes connections on M1 to M4 and V0 to V3 only, so revision B's cells, clock tree and upper wiring carry over unchanged"
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9", "Pad"]
+reason = "the edit only rewires spare cells and existing pins, and routes the changed nets on M2 to M4, so revision B's cells, clock tree and upper wiring carry over"
 
-# The number of nets whose connections the edit changes. Set it from the edit script, since only
-# those nets may be routed again.
+# The edit changes the connections of 25 nets (build/revc/reports/metal_edit.txt), and only those
+# may be routed again.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 25
 
 # Power and area, recorded without a bound. The release's own targets for them are judged by
 # make release-targets against the previous release.

@@ -7,6 +7,7 @@ source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/strips.tcl
 source $::env(FLOW_SCRIPTS)/clock.tcl
 source $::env(FLOW_SCRIPTS)/eco_edit.tcl
+source $::env(FLOW_SCRIPTS)/pin_pockets.tcl
 
 read_db $::env(FLOW_ECO_BASE_ODB)
 set ::clock_tree_built 1
@@ -316,6 +317,7 @@ proc unroute {net} {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
+set pockets [block_pin_pockets 0.072]
 set start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -351,6 +353,7 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco: attempt $attempt left $violations violations, wires of [llength $names] nets removed"
 }
 puts "detailed_route: [expr {[clock seconds] - $start}] s"
+unblock_pin_pockets $pockets
 
 proc check_router {violations} {
   if {$violations > 0} { return [list "$violations router violations"] }

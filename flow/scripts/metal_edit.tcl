@@ -62,6 +62,91 @@ proc behind_buffers {net} {
   }
 }
 
+# The highest routing level that a net's wire reaches. A net that the edit
+# connects anew is routed again on M2 to M4 alone, so it must not reach above
+# M4 before the edit, or those masks would change.
+set top_level [[[ord::get_db_tech] findLayer $::env(METAL_TOP_LAYER)] getRoutingLevel]
+proc wire_top_level {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set top 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set top [expr {max($top, [[$decoder getLayer] getRoutingLevel])}]
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set top [expr {max($top, [[[$decoder getTechVia] getTopLayer] getRoutingLevel])}]
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+      set top [expr {max($top, [[[$decoder getVia] getTopLayer] getRoutingLevel])}]
+    }
+  }
+  return $top
+}
+
+proc low {net} {
+  return [expr {[wire_top_level $net] <= $::top_level}]
+}
+
+# The same signal before the buffers that drive a net, on the first net of the
+# chain that stays within the lower layers
+proc low_source {net} {
+  while {![low $net]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { error "metal edit: no low copy of [$net getName]" }
+    set net [pin_net [$driver getInst] A]
+  }
+  return $net
+}
+
+# Copies of a buffered or inverted signal, with their polarity against it,
+# over its whole tree from the root
+proc signal_copies {net} {
+  set polarity 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} { break }
+    if {[string match INV* $master]} { set polarity [expr {!$polarity}] }
+    set net [pin_net [$driver getInst] A]
+  }
+  set copies {}
+  set queue [list [list $net $polarity]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    lappend copies [list $net $inverted]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend queue [list [pin_net [$iterm getInst] Y] $inverted]
+      } elseif {[string match INV* $master]} {
+        lappend queue [list [pin_net [$iterm getInst] Y] [expr {!$inverted}]]
+      }
+    }
+  }
+  return $copies
+}
+
+# the nearest low copy of a signal to a point, with its polarity
+proc nearest_low_copy {net point} {
+  lassign $point x y
+  set best ""
+  set nearest 1e9
+  foreach copy [signal_copies $net] {
+    lassign $copy candidate inverted
+    if {![low $candidate]} { continue }
+    set box [$candidate getTermBBox]
+    set distance [expr {max(0, [$box xMin] / 1000.0 - $x, $x - [$box xMax] / 1000.0) + \
+                        max(0, [$box yMin] / 1000.0 - $y, $y - [$box yMax] / 1000.0)}]
+    if {$distance < $nearest} { set nearest $distance; set best $copy }
+  }
+  if {$best eq ""} { error "metal edit: no low copy of [$net getName]" }
+  return $best
+}
+
 # load of a net on a given master and pin
 proc load_on {net master_pattern pin} {
   foreach iterm [$net getITerms] {
@@ -81,7 +166,6 @@ if {![string match OA211* [[[$enable_term getInst] getMaster] getName]]} {
 }
 set enable_gate [$enable_term getInst]
 set write_ctrl_n [pin_net $enable_gate A2]
-set reset_n [quiet_branch [pin_net $enable_gate C]]
 set data_bit [load_on [pin_net [register_named u_axi_slave.write_data\[1\]] QN] INV* A]
 set write_data_1 [pin_net [$data_bit getInst] Y]
 
@@ -95,6 +179,19 @@ set next_state [new_net revc_no_install_next]
 join_net $term Y $next_state
 join_net $flop D $next_state
 join_net $term A2 $write_ctrl_n
+
+# The core reset's copy beside CTRL.enable reaches M6, so the register takes
+# the nearest copy on the lower layers, through a spare inverter if that copy
+# is of the other polarity.
+lassign [nearest_low_copy [pin_net $enable_gate C] [centre $flop]] reset_copy reset_inverted
+if {$reset_inverted} {
+  set reset_inverter [take_spare inv [centre $flop]]
+  join_net $reset_inverter A $reset_copy
+  set reset_n [new_net revc_reset_n]
+  join_net $reset_inverter Y $reset_n
+} else {
+  set reset_n $reset_copy
+}
 join_net $term C $reset_n
 join_net $hold A $no_install_n
 join_net $hold B $write_ctrl_n
@@ -121,19 +218,27 @@ set tag_term [behind_buffers $tag_enable]
 if {![string match AO21* [[[$tag_term getInst] getMaster] getName]]} {
   error "metal edit: the tag write enable is not an AO21"
 }
-set walk [pin_net [$tag_term getInst] B]
+set walk [low_source [pin_net [$tag_term getInst] B]]
 
+# The gate goes in front of the first pin, from the macro back through its
+# buffers, whose net stays on the lower layers.
 proc gate_enable {macro kind pins} {
-  set macro_pin [[instance $macro] findITerm we_in]
-  set old [$macro_pin getNet]
-  set gate [take_spare $kind [centre [[$old getFirstOutput] getInst]]]
+  set cut [[instance $macro] findITerm we_in]
+  set old [$cut getNet]
+  while {![low $old]} {
+    set driver [$old getFirstOutput]
+    if {![is_buffer [$driver getInst]]} { error "metal edit: no low net in front of $macro/we_in" }
+    set cut [[$driver getInst] findITerm A]
+    set old [$cut getNet]
+  }
+  set gate [take_spare $kind [centre [$cut getInst]]]
   foreach {pin net} $pins {
     join_net $gate $pin [expr {$net eq "enable" ? $old : $net}]
   }
   set new [new_net revc_[lindex [split $macro .] 2]_write_enable]
   join_net $gate Y $new
-  $macro_pin disconnect
-  $macro_pin connect $new
+  $cut disconnect
+  $cut connect $new
 }
 gate_enable u_backend.u_correction.u_tag.u_macro ao21 [list A1 enable A2 $no_install_n B $walk]
 gate_enable u_backend.u_correction.u_data0.u_macro and2 [list A enable B $no_install_n]
@@ -153,8 +258,8 @@ set no_install [new_net revc_no_install]
 join_net $invert A $no_install_n
 join_net $invert Y $no_install
 set ctrl_selected [new_net revc_ctrl_selected]
-join_net $select A [pin_net $read_term A2]
-join_net $select B [pin_net $read_term A3]
+join_net $select A [low_source [pin_net $read_term A2]]
+join_net $select B [low_source [pin_net $read_term A3]]
 join_net $select Y $ctrl_selected
 set read_next [new_net revc_read_data_1]
 join_net $merge A1 $ctrl_selected
@@ -206,7 +311,13 @@ foreach name $::spares_used {
 }
 puts $handle "nets_changed [expr {[llength $routed] + [llength $emptied]}]"
 puts $handle "nets_routed [llength $routed]"
-foreach name $routed { puts $handle "routed $name" }
+set high {}
+foreach name $routed {
+  set level [wire_top_level [$block findNet $name]]
+  if {$level > $top_level} { lappend high $name }
+  puts $handle "routed $name top_level_before $level"
+}
+puts $handle "nets_above_[string tolower $::env(METAL_TOP_LAYER)] [llength $high] $high"
 foreach pin [list "[$flop getName]/D" u_backend.u_correction.u_tag.u_macro/we_in \
                u_backend.u_correction.u_data0.u_macro/we_in u_backend.u_correction.u_data1.u_macro/we_in \
                "[$read_flop getName]/D"] {
@@ -214,5 +325,5 @@ foreach pin [list "[$flop getName]/D" u_backend.u_correction.u_tag.u_macro/we_in
 }
 foreach name $emptied { puts $handle "emptied $name" }
 close $handle
-puts "metal edit: [llength $::spares_used] spares, [llength $routed] nets to route, [llength $emptied] left with one pin"
+puts "metal edit: [llength $::spares_used] spares, [llength $routed] nets to route, [llength $emptied] left with one pin, [llength $high] reaching above $::env(METAL_TOP_LAYER) before the edit: $high"
 write_db $::env(METAL_EDITED_ODB)

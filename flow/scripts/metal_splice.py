@@ -1,14 +1,20 @@
 # Splices the routed nets of a metal-only edit into the edited layout
 
+import json
 import os
 import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import metal_wires  # noqa: E402
+
 edited_odb = os.environ["METAL_EDITED_ODB"]
 nets_file = os.environ["METAL_NETS"]
 routed_odb = os.environ["METAL_ROUTED_ODB"]
 result_odb = os.environ["METAL_RESULT_ODB"]
+with open(os.environ["METAL_KEPT"]) as handle:
+    kept = json.load(handle)
 
 with open(nets_file) as handle:
     changed = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
@@ -55,18 +61,29 @@ def decoded(wire):
         steps.append(tuple(step))
 
 
+layers = {layer.getName(): layer for layer in layout.getTech().getLayers()}
+tech_vias = {via.getName(): via for via in layout.getTech().getVias()}
 for name in changed:
-    source_net = source.findNet(name)
+    branch = name in kept
+    source_net = source.findNet(f"revc_branch_{name}" if branch else name)
     target_net = target.findNet(name)
     if source_net is None or target_net is None:
         sys.exit(f"metal splice: no net {name}")
     source_wire = source_net.getWire()
     if source_wire is None:
-        sys.exit(f"metal splice: {name} has no wire after routing")
+        sys.exit(f"metal splice: {source_net.getName()} has no wire after routing")
     old = target_net.getWire()
+    steps = metal_wires.groups(old) if branch else []
     if old is not None:
         odb.dbWire_destroy(old)
     wire = odb.dbWire_create(target_net)
+    if branch:
+        metal_wires.encode(wire, [steps[index] for index in kept[name]], layers, tech_vias, target)
+        before = wire.length()
+        wire.append(source_wire)
+        print(f"metal splice: {name} keeps {len(kept[name])} of {len(steps)} wire steps and takes its branch "
+              f"({wire.length() - before} entries)")
+        continue
     wire.append(source_wire)
     if decoded(wire) != decoded(source_wire):
         sys.exit(f"metal splice: the wire of {name} differs after the copy")
