@@ -280,10 +280,12 @@ puts "eco: [llength $added] cells added ($cells_edit by the edit), [llength $mov
 
 # stale wires
 set changed 0
+set rerouted {}
 dict for {name pins} [net_signatures] {
   if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} { continue }
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  lappend rerouted $name
   incr changed
 }
 dict for {name pins} $signatures {
@@ -317,7 +319,7 @@ proc unroute {net} {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-set pockets [block_pin_pockets 0.072]
+set pockets [block_pin_pockets]
 set start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -354,6 +356,7 @@ for {set attempt 1} {1} {incr attempt} {
 }
 puts "detailed_route: [expr {[clock seconds] - $start}] s"
 unblock_pin_pockets $pockets
+set intruders [pocket_intruders $rerouted 0.072]
 
 proc check_router {violations} {
   if {$violations > 0} { return [list "$violations router violations"] }
@@ -373,6 +376,7 @@ proc check_moved {moved limit} {
 set orients [list {u_tlb\d} R0 {u_tag\M} MY {u_data\d} R0]
 set failed [record_checks $reports/5_eco.checks.txt {
   router {check_router $violations}
+  pockets {lmap pair $intruders { format "%s in the pocket of pin %s" {*}$pair }}
   legal {check_legal $reports/5_eco.check_placement.txt}
   moved {check_moved $moved $::env(FLOW_ECO_MOVE_LIMIT)}
   strips {check_strips}

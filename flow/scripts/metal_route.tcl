@@ -12,7 +12,7 @@ global_route -verbose -congestion_report_file $reports/metal.congestion.rpt
 # held nets' pins (signal 11 in updateDbAccessPoints), so the access points
 # that the base's router stored are used as they are.
 source $::env(FLOW_SCRIPTS)/pin_pockets.tcl
-set pockets [block_pin_pockets 0.072]
+set pockets [block_pin_pockets]
 detailed_route -no_pin_access -output_drc $reports/metal.drc.rpt \
   -droute_end_iter $::env(FLOW_POSTROUTE_DRT_END_ITERATION) -verbose 1
 unblock_pin_pockets $pockets
