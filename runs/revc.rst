@@ -1,0 +1,80 @@
+Revision C: NO_INSTALL as a metal-only change
+=============================================
+
+Revision C adds CTRL bit 1, NO_INSTALL, to revision B by rewiring spare cells of the release 1.2 base on revision
+B's final database (``make revc-route``, ``flow/scripts/metal_edit.tcl``). No instance is added, removed, moved,
+resized or swapped, and only the changed nets are routed, with every other net held as special wiring.
+
+First edit and its masks
+------------------------
+
+The first edit was made on the first revision B of the spare base (run ``revc-trial-1``). It took 11 spares,
+changed the connections of 24 nets, and its timing matched revision B's (setup +10.3 ps at SS, hold +5.9 ps at FF,
+``byp_kill[3]`` +129.1 ps). Every endpoint of the edit had room to spare, the new register's D input +81.4 ps of
+hold at FF with its two ``HB4xp67``::
+
+  revc func endpoint spare_00_flop/D ss setup_ps 425.4 hold_ps 219.6 ff setup_ps 723.4 hold_ps 81.4
+  revc func endpoint u_backend.u_correction.u_tag.u_macro/we_in ss setup_ps 246.5 hold_ps 193.3 ff setup_ps 640.5 hold_ps 61.1
+  revc func endpoint s_axi_rdata[1]$_SDFFCE_PN0P_/D ss setup_ps 525.0 hold_ps 90.8 ff setup_ps 844.5 hold_ps 39.4
+
+Sign-off's ``frozen`` check with every layer listed showed the fault. Each changed net is routed again whole on M2 to
+M4, so a net that reached higher lost its upper wires: six nets (the three macro write enables after their buffers,
+the core reset, the read select and the read-data path of ``s_axi_rdata[1]``) changed M5, M6 and M7::
+
+  fail layer/M5: 6 changes: eco_read_data1_out (VIA45 gone from 35.58 22.332), net5611 (VIA45 gone from 78.06 85.164) ...
+  fail layer/M7: 1 changes: net5614 (VIA67 gone from 78.032 118.288)
+
+The edit now takes every tap and cut from the nearest copy of its signal that stays within M4: the write enables in
+front of their buffers, the read select before its buffer, and the core reset from a branch of the other polarity
+through a spare inverter. That left one net, the read data of ``s_axi_rdata[1]``, whose whole path revision B's ECO
+had routed on M5 and M6. Such a net now keeps its wiring less the low stub to the pin that it lost, and a branch
+net joins its new pins on the lower layers. The upper wire ends unused at its M4 landing. On the same revision B the
+edit took 12 spares and changed 25 nets, and ``frozen`` found no change above M4 (run ``revc-trial-2``)::
+
+  pass layer/M5: 0 changes      pass layer/V4: 0 changes
+  pass layer/M6: 0 changes      pass layer/V5: 0 changes
+  pass layer/M7: 0 changes      pass layer/V6: 0 changes
+  nets_rerouted: 25 (at most 25)
+
+The write data's two delay cells leave hold at the new register's D input far from its limit, since the decode and
+reset paths into the same OA211 are the shorter ones. They stay, because a later change on the same register file
+may need them and a metal-only edit cannot add them.
+
+The recorded build
+------------------
+
+The recorded build (run ``build-1.2-record``) made revision C on its own revision B, which differs from the one
+above only where the pin pockets were kept clear. The edit took the same 12 spares and changed the same 25 nets:
+
+=======================  ==================================================================================
+Spares used              ``spare_00``: flop, ``OA211x2``, ``NAND2x1``, ``INVx1`` (reset), two ``HB4xp67``;
+                         ``spare_22``: ``AO21x1``, ``AND2x2``, ``AO22x1`` (write enables); ``spare_03``:
+                         ``INVx1``, ``AND2x2``, ``AO21x1`` (read-back)
+Nets changed             25: 11 new, 11 existing nets that gained or lost a pin, and the tie nets of the three
+                         groups; one of them (the read data of ``s_axi_rdata[1]``) kept its upper wiring
+Nets routed              25, on M2 to M4; 3 router markers, all on the pins of unread inputs, which revision B
+                         has as well
+=======================  ==================================================================================
+
+::
+
+  metal hold: eco_read_data1_out keeps 14 of 17 wire steps (14 shapes held), 3 lead to 1 lost pins, branch revc_branch_eco_read_data1_out joins its pins
+  metal route: 3 router violations, 0 on routed nets, 0 where a branch joins its own wiring, 3 on held nets only
+
+Timing on the extraction of revision C's final database, from ``make revc-report``. The design's worst slacks are
+revision B's, and every endpoint of the edit keeps a wide margin:
+
+==================================================  ===========  ===========  ===========  ===========
+Endpoint (func)                                     setup SS     hold SS      setup FF     hold FF
+==================================================  ===========  ===========  ===========  ===========
+NO_INSTALL register D (``spare_00_flop/D``)         +448.7 ps    +203.6 ps    +792.4 ps    +76.8 ps
+tag macro ``we_in``                                 +222.7 ps    +202.7 ps    +631.0 ps    +65.3 ps
+data macro 0 ``we_in``                              +343.8 ps    +181.9 ps    +686.0 ps    +58.2 ps
+data macro 1 ``we_in``                              +331.2 ps    +188.4 ps    +697.4 ps    +55.8 ps
+``s_axi_rdata[1]`` D                                +457.3 ps    +85.0 ps     +821.4 ps    +37.6 ps
+whole design, func                                  +5.2 ps      +22.0 ps     +278.2 ps    +7.6 ps
+whole design, shift                                 +1,058.9 ps  +22.0 ps     +1,083.3 ps  +7.6 ps
+==================================================  ===========  ===========  ===========  ===========
+
+``byp_kill`` at SS: +212.3, +210.8, +182.7 and +123.9 ps in pipes 0 to 3, the same as revision B. The masks that
+change are M1 to M4 and V1 to V3.
