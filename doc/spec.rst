@@ -587,6 +587,32 @@ abstract pins and exposed supply straps                            equal to rele
 The setup target keeps a guard band against the difference between the flow's extraction and sign-off's. The kill
 slack is timed one corner at a time, as sign-off does, which gives 0.6 ps more than the flow's three-corner session.
 
+Release 1.2 targets
+-------------------
+
+Release 1.2 adds the spare groups below to the base and revision C on top of revision B. Its own targets are judged
+by ``make release-targets`` against release 1.1's recorded figures (``runs/power-area-1.1.json``). Two bounds follow
+from those figures: the spares may take 2% of release 1.1's cell area, and the leakage may grow by 5% over its 189.5
+uW. The hold cells no longer count the spare groups' delay cells, which wait for a later change and repair nothing.
+
+=================================================  ===============  ==========================================
+Figure                                             Release 1.1      Release 1.2
+=================================================  ===============  ==========================================
+spare area, tie cells included                                      at most 124.0 um2
+spare coverage                                                      every register within 20 um of a spare
+                                                                    flop of its clock
+setup WNS at SS, func, revision A                  +8.25 ps         at least +5 ps
+hold at FF, both modes, revisions A, B and C       met              met
+clock skew / port-register skew, revision A        77.0 / 39.8 ps   at most 80 / 45 ps
+hold cells, revision A                             866              at most 1,267
+workload power at TT, revision A                   67.07 mW         at most 67.3 mW
+standard-cell leakage at SS 100 C, no macros, A    189.5 uW         at most 199.0 uW
+cell area, revision A                              6,199.3 um2      at most 6,450 um2
+``byp_kill`` slack at SS, worst pipe, B and C      +132.1 ps (B)    at least +100 ps
+revision C                                                          signed off, no mask above M4 changed
+abstract pins and supply straps, A, B and C        equal            equal to release 1.0.1's
+=================================================  ===============  ==========================================
+
 Revision B: GOOD_MASK_B
 -----------------------
 
@@ -850,3 +876,36 @@ The install rules with NO_INSTALL are also model-checked in Murphi (``models/``)
 step, including between an install's read and its write. The model holds the rule above without a counterexample, and
 each wrong place for the gate (the install request, the done, the whole tag write enable or the relocated bit) ends
 in a hang, a stale entry or a wrong late trap there.
+
+Layout of revision C
+~~~~~~~~~~~~~~~~~~~~
+
+Revision C is made on revision B's final database, fill included, by connections alone (``flow/scripts/metal_edit.tcl``,
+run by ``make revc-route``). No instance is added, removed, moved, resized or swapped. The edit takes the nearest
+unused spare of each kind from the groups around the registers, the AXI slave and the correction channel:
+
+=======================  ==================================================================================
+Function                 Spares
+=======================  ==================================================================================
+NO_INSTALL register      ``SDFHx1`` (its QN is !NO_INSTALL), ``OA211x2`` for the next state, ``NAND2x1`` for
+                         the hold term, ``INVx1`` on a low copy of the core reset
+write data delay         two ``HB4xp67`` on write data bit 1, for hold at FF
+write enables            two ``BUFx2``, beside the register and half way, to drive !NO_INSTALL 130 um to the
+                         macros, ``AO21x1`` for the tag macro (the walk's term kept), ``AND2x2`` and ``AO22x1``
+                         (B inputs tied low) for the two data macros, each in front of the enable's buffer
+read-back                ``INVx1`` for NO_INSTALL, ``AND2x2`` for the CTRL select, ``AO21x1`` in front of
+                         ``s_axi_rdata[1]``
+=======================  ==================================================================================
+
+A net that the edit connects anew is routed again on M2 to M4 alone, so every tap and every cut is taken from the
+nearest copy of its signal whose wire stays within M4: the write enables before their buffers, the read select before
+its buffer, and the core reset from a branch of the other polarity through the spare inverter. Revision B routed the
+read-data net of ``s_axi_rdata[1]`` above M4, so that net keeps its wiring less the low stub that led to the pin it
+lost, and a branch net joins its new pin on the lower layers. The upper wire then ends unused at its M4 landing.
+
+Only the changed nets are routed, in a scratch copy of the layout in which every other net is held as special
+wiring, with its area patches, so that the router cannot move it (``metal_hold.py``, ``metal_route.tcl``). The pins'
+pockets of the abstract are blocked while it routes. Their wires are then appended into the edited layout, where
+every other wire is revision B's as it was (``metal_splice.py``). The masks that change are M1 to M4 and V1 to V3.
+``[frozen] layers`` in ``signoff/rbu_revc.toml`` holds every other metal and via layer, and ``nets_rerouted`` is bounded
+by the number of nets whose connections the edit changes.

@@ -20,11 +20,11 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9", "Pad"]
 reason = "the edit only rewires spare cells and existing pins, and routes the changed nets on M2 to M4, so revision B's cells, clock tree and upper wiring carry over"
 
-# The edit changes the connections of 25 nets (build/revc/reports/metal_edit.txt), and only those
+# The edit changes the connections of 28 nets (build/revc/reports/metal_edit.txt), and only those
 # may be routed again.
 [[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 28
 
 # Power and area, recorded without a bound. The release's own targets for them are judged by
 # make release-targets against the previous release.

@@ -175,6 +175,19 @@ set term [take_spare oa211 [centre $flop]]
 set hold [take_spare nand2 [centre $flop]]
 set no_install_n [pin_net $flop QN]
 
+# The write enables are about 130 um from the register: the scan flop's QN
+# reached 0.69 ns of slew at SS there, and one buffer beside it 0.41 ns. A
+# spare buffer beside the register and one half way drive them.
+lassign [centre [[[[[instance u_backend.u_correction.u_tag.u_macro] findITerm we_in] getNet] getFirstOutput] getInst]] far_x far_y
+set half_way [list [expr {([lindex [centre $flop] 0] + $far_x) / 2}] [expr {([lindex [centre $flop] 1] + $far_y) / 2}]]
+set no_install_far $no_install_n
+foreach point [list [centre $flop] $half_way] index {0 1} {
+  set driver [take_spare buf $point]
+  join_net $driver A $no_install_far
+  set no_install_far [new_net revc_no_install_far$index]
+  join_net $driver Y $no_install_far
+}
+
 set next_state [new_net revc_no_install_next]
 join_net $term Y $next_state
 join_net $flop D $next_state
@@ -240,9 +253,9 @@ proc gate_enable {macro kind pins} {
   $cut disconnect
   $cut connect $new
 }
-gate_enable u_backend.u_correction.u_tag.u_macro ao21 [list A1 enable A2 $no_install_n B $walk]
-gate_enable u_backend.u_correction.u_data0.u_macro and2 [list A enable B $no_install_n]
-gate_enable u_backend.u_correction.u_data1.u_macro ao22 [list A1 enable A2 $no_install_n]
+gate_enable u_backend.u_correction.u_tag.u_macro ao21 [list A1 enable A2 $no_install_far B $walk]
+gate_enable u_backend.u_correction.u_data0.u_macro and2 [list A enable B $no_install_far]
+gate_enable u_backend.u_correction.u_data1.u_macro ao22 [list A1 enable A2 $no_install_far]
 
 # Read-back on bit 1 at CTRL's address, beside CTRL.enable's read term (an
 # AO32 whose A1 is the enable and A2, A3 the address decode)
