@@ -290,3 +290,103 @@ taken into the same job.
    * - The recovery's trim of RVT cells on paths under 8 ps had no path to act on in the release build (routed WNS
        +8.3 ps)
      - open: tried on a trial copy only (``runs/recover-1.1.rst``)
+
+Release 1.2
+-----------
+
+The plan of release 1.2, spare cells in the base and revision C (CTRL.NO_INSTALL) as a metal-only change of revision
+B, was read against the requirements, the signed-off flow scripts, RTL and records, and the sign-off tool's notes. S1
+to S5 are its findings. J1 to J6 are the faults that the job itself ran into, and the smaller points taken into it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Scan flops get their scan enable at the floorplan and chains are stitched at global placement, both before
+       the place stage adds the spares, so the tree stage's scan reorder would stop on spare flops that the tree
+       reaches but no chain holds. Spare flops with every input tied would also shift nothing.
+     - high
+     - The spare step connects each spare flop's scan enable to ``scan_en`` and stitches it between the nearest flop
+       of its own clock and that flop's successor. "Every input tied" leaves out clock, scan enable and scan input.
+     - ``make spares-scan`` in CI on the placed database; the ``4_cts`` gate ``scan_chains`` (5,999 flops on the
+       chains); ``make scan-shift`` on every final database; ``make spares-cases`` (unstitched copy)
+   * - S2
+     - A spare has no timed path, so recovery's slack guard would take it to RVT and down in size. dont_touch stops
+       odb from connecting its pins (ODB-0370) and ``repair_design`` on ``scan_en`` (RSZ-3006).
+     - high
+     - No spare is dont_touch. Spares are the instances named ``spare_*``, which recovery's Vt swap, downsizing and
+       SLVT step and revision B's ECO leave out, and both stages gate on the spares' masters.
+     - recovery gate ``spares`` and the ECO's gate ``spares``; ``scripts/check_spares.tcl`` on every final
+       database; ``make spares-cases`` (swapped and moved copies)
+   * - S3
+     - Gating NO_INSTALL at the install handshake leaves each relocated response's miss register held, so after four
+       every miss waits forever and a FLUSH never leaves busy. Gating the whole tag write stops the flush walk.
+     - high
+     - Only the install's macro write enables are gated; the tag write keeps the walk's term and the chip enables,
+       the engine's states and the done handshake are revision B's.
+     - bench run ``no_install`` (four relocated misses in flight, a write swept between read and write, then a
+       FLUSH); Murphi ``pipeline_no_install`` and its four hang mutants; 11 bad RTL copies (``make revc-cases``)
+   * - S4
+     - Revision C's register takes write data from ``axi_clk`` flops on a frozen ``clk`` leaf, as revision B's
+       register did when it missed hold by 31 ps at FF, and a metal-only change can add delay only from spares.
+     - high
+     - Every group of the south zone holds two ``HB4xp67`` (about 45 ps each at FF). The edit puts two of them on
+       the write data, and was timed at SS and FF in both modes on revision B's rebuilt final database before the
+       recorded build.
+     - ``make revc-report`` (endpoints of the edit in both modes at SS and FF); sign-off of ``rbu_revc``
+   * - S5
+     - The router moves neighbouring nets and clock trunks whatever their wire type, which ``base_layers`` and
+       ``clock_tree`` do not see, so untouched paths could lose their margin and most masks would change.
+     - medium
+     - Only the changed nets are routed, with every other net held as special wiring, and their wires are appended
+       into revision B's layout. ``[frozen] layers`` holds M5 to M9, V4 to V9 and Pad, and ``nets_rerouted`` is
+       bounded by the nets whose connections change.
+     - sign-off of ``rbu_revc`` (frozen, goals); the route stage fails on any router marker that touches a routed net
+   * - J1
+     - A net that the edit connects anew is routed again whole, on M2 to M4 alone, so a net that reached M5 or
+       above loses those shapes. The first edit touched six such nets (the macro write enables after their
+       buffers, the core reset, the read select and the read-data path).
+     - high
+     - The edit takes each tap and cut from the nearest copy of its signal that stays within M4: the write
+       enables in front of their buffers, the reset from a low branch through a spare inverter, the select from
+       the net before its buffer. Revision B routed the whole read path of ``s_axi_rdata[1]`` above M4, so that
+       net keeps its wiring less the low stub to the pin that it lost, and a branch net routed on M2 to M4 joins
+       its new pins. The upper wire then ends at its M4 landing, unused.
+     - ``reports/metal_edit.txt`` (each net's top layer before the edit); sign-off of ``rbu_revc`` (frozen layers)
+   * - J2
+     - Revision B's ECO on the rebuilt base ran an M4 jog 0.024 um beside two west pins, inside the pockets that the
+       abstract opens in front of every pin.
+     - medium
+     - Revision B's ECO and revision C's route block each pocket's sides with strips 0.024 um wide and 0.040 um from
+       the pin while they route (wider strips clash with the pins themselves), and the ECO fails if a rerouted net
+       still lies in a pocket.
+     - the ECO's gate ``pockets``; ``make views`` (``views_lef.py`` pocket check) on revisions B and C
+   * - J3
+     - The spares changed the tree, which delayed a port leaf twice and left a path to a cloned clock gate's
+       enable at -1.9 ps after post-route repair, out of the trim's reach.
+     - medium
+     - Recovery's SLVT step moves the one LVT cell of the worst path that gains it most, one at a time.
+     - recovery gate ``timing`` (setup floor 5 ps); ``release-targets`` (leakage)
+   * - J4
+     - Revision C's first sign-off failed slew (0.69 ns at SS) where the spare flop's QN drove the write-enable
+       gates 130 um away, and LVS, since the DEF for the GDS was written after extraction had reordered the wires.
+     - medium
+     - Two spare buffers, beside the register and half way, drive the gates. The DEF is written before extraction.
+     - sign-off of ``rbu_revc`` (electrical, lvs)
+   * - J5
+     - The router checks spacing against the held neighbours but not the corner rule, so revision C's new routes
+       left 9 M3 corners too close to them.
+     - medium
+     - Open. Listed in ``signoff/pending``; the neighbours must reach the router with every rule.
+     - sign-off of ``rbu_revc`` (routing, drc)
+   * - J6
+     - ``rbu_revc`` has no rows in ``runs/signoff.csv``, so ``--release`` would find nothing to compare against.
+     - low
+     - A build recorded with ``--record`` for all three configurations comes before the release.
+     - ``make signoff SIGNOFF_ARGS=--record``

@@ -16,8 +16,8 @@ timing models with OCV and their check on both revisions, and ``abstract-a`` and
 Revisions
 ---------
 
-The block ships in two revisions with the same outline, pins, macros and clock tree. The top cell is ``rbu`` in
-both, so a revision is chosen by the files that the chip reads.
+The block ships in three revisions with the same outline, pins, macros and clock tree. The top cell is ``rbu`` in
+all of them, so a revision is chosen by the files that the chip reads.
 
 ========  ===================================================================  ========================
 Revision  Function                                                             Build folder
@@ -26,9 +26,14 @@ A         the base design, one good-color mask (GOOD_MASK at offset 0x04)      `
 B         adds GOOD_MASK_B at offset 0x14, and a color good under either       ``build/revb``
           mask passes the tester. Applied as a functional ECO on A's routed
           database
+C         adds CTRL bit 1, NO_INSTALL, which keeps new entries out of the      ``build/revc``
+          forwarding cache. Made from spare cells on B's final database,
+          changing only M1 to M4 and V1 to V3
 ========  ===================================================================  ========================
 
-In revision A the offset 0x14 is reserved, reads 0 and ignores writes. GOOD_MASK_B resets to 0, under which no color
+In revision A the offset 0x14 is reserved, reads 0 and ignores writes. In revisions A and B, CTRL bit 1 reads 0 and
+ignores writes, and in revision C it is NO_INSTALL (read-write, reset 0 by a core reset); software can tell revision
+C apart by writing the bit and reading it back. GOOD_MASK_B resets to 0, under which no color
 is good, so revision B behaves exactly as revision A until software writes it. ``doc/spec.rst`` gives the color rule
 and the order in which the runtime writes the two masks.
 
@@ -37,6 +42,12 @@ pins differs only where the color test changed. The kill outputs keep at least 1
 ``byp_kill[3]``, against 197.2 ps in revision A), worst setup is +7.92 ps, worst hold +3.72 ps, and the registers on
 port paths lie within 51.2 ps of the mean arrival (run ``signoff-revb``). The committed views are in
 ``views/rbu/`` for revision A and ``views/revb/`` for revision B.
+
+Revision C is a metal-only change of revision B. Its pins, abstract, supply straps and clock tree, and with them its
+insertion delay, are revision B's, and its cells are revision B's cells in the same places. Only the masks of M1 to
+M4 and V1 to V3 change, and sign-off holds every other metal and via layer unchanged against revision B's final
+database. Its committed views are in ``views/revc/``. Since release 1.2 the base carries 44 groups of spare cells
+(``spare_*``, 535 cells, ``doc/spec.rst``) for further changes of this kind.
 
 Outline and pins
 ----------------
@@ -180,14 +191,15 @@ The block has full scan with eight chains. In shift mode both clock pins carry t
 =======  ==========================  ==============  ============
 Chains   Ports                       Clock           Flops
 =======  ==========================  ==============  ============
-0 to 6   ``scan_in[k]`` to           ``clk``         841 or 842
+0 to 6   ``scan_in[k]`` to           ``clk``         848
          ``scan_out[k]``
-7        ``scan_in[7]`` to           ``axi_clk``     60
+7        ``scan_in[7]`` to           ``axi_clk``     63
          ``scan_out[7]``
 =======  ==========================  ==============  ============
 
-The chains hold 5,952 flops, and the longest has 842 (``signoff-base``, where ``make scan-shift`` shifted a pattern
-through every chain in 1,748 cycles). Every scan flop is an SDFH with an inverting output, so the data is inverted at
+In release 1.2 the chains of revision A hold 5,999 flops, 47 of them spare flops, and the longest has 848 (run
+``build-1.2-record-a``, where ``make scan-shift`` shifted a pattern through every chain). Revision B's chains hold
+6,019 flops and revision C's are revision B's. Every scan flop is an SDFH with an inverting output, so the data is inverted at
 every stage. The specification's shift budgets are 3 ns each way at every data and scan port, counted from the mean
 clock arrival as in functional mode. The shift models (``rbu_shift_ss.lib``, ``rbu_shift_ff.lib``) carry these ports
 and ``scan_en`` for the chip's scan timing, as described under the views below.

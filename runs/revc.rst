@@ -43,22 +43,26 @@ may need them and a metal-only edit cannot add them.
 The recorded build
 ------------------
 
-The recorded build (run ``build-1.2-record``) made revision C on its own revision B, which differs from the one
-above only where the pin pockets were kept clear. The edit took the same 12 spares and changed the same 25 nets:
+The recorded build (run ``build-1.2-record-c``) made revision C on its own revision B, which differs from the one
+above only where the pin pockets were kept clear. Its first sign-off run failed on slew and LVS
+(``runs/build-1.2.rst``), so the edit now drives the far write enables through two spare buffers, and the DEF is
+written before extraction. The edit took 14 spares and changed 28 nets:
 
 =======================  ==================================================================================
-Spares used              ``spare_00``: flop, ``OA211x2``, ``NAND2x1``, ``INVx1`` (reset), two ``HB4xp67``;
-                         ``spare_22``: ``AO21x1``, ``AND2x2``, ``AO22x1`` (write enables); ``spare_03``:
-                         ``INVx1``, ``AND2x2``, ``AO21x1`` (read-back)
-Nets changed             25: 11 new, 11 existing nets that gained or lost a pin, and the tie nets of the three
+Spares used              ``spare_00``: flop, ``OA211x2``, ``NAND2x1``, ``INVx1`` (reset), two ``HB4xp67``,
+                         ``BUFx2``; ``spare_13``: ``BUFx2`` (half way); ``spare_22``: ``AO21x1``, ``AND2x2``,
+                         ``AO22x1`` (write enables); ``spare_03``: ``INVx1``, ``AND2x2``, ``AO21x1`` (read-back)
+Nets changed             28: 13 new, 11 existing nets that gained or lost a pin, and the tie nets of the four
                          groups; one of them (the read data of ``s_axi_rdata[1]``) kept its upper wiring
-Nets routed              25, on M2 to M4; 3 router markers, all on the pins of unread inputs, which revision B
+Nets routed              28, on M2 to M4; 3 router markers, all on the pins of unread inputs, which revision B
                          has as well
+Masks changed            M1 to M4 and V1 to V3; sign-off's ``frozen`` found no change on M5 to M9, V4 to V9
+                         and Pad
 =======================  ==================================================================================
 
 ::
 
-  metal hold: eco_read_data1_out keeps 14 of 17 wire steps (14 shapes held), 3 lead to 1 lost pins, branch revc_branch_eco_read_data1_out joins its pins
+  metal edit: 14 spares, 28 nets to route, 0 left with one pin, 1 reaching above M4 before the edit: eco_read_data1_out
   metal route: 3 router violations, 0 on routed nets, 0 where a branch joins its own wiring, 3 on held nets only
 
 Timing on the extraction of revision C's final database, from ``make revc-report``. The design's worst slacks are
@@ -67,14 +71,38 @@ revision B's, and every endpoint of the edit keeps a wide margin:
 ==================================================  ===========  ===========  ===========  ===========
 Endpoint (func)                                     setup SS     hold SS      setup FF     hold FF
 ==================================================  ===========  ===========  ===========  ===========
-NO_INSTALL register D (``spare_00_flop/D``)         +448.7 ps    +203.6 ps    +792.4 ps    +76.8 ps
-tag macro ``we_in``                                 +222.7 ps    +202.7 ps    +631.0 ps    +65.3 ps
-data macro 0 ``we_in``                              +343.8 ps    +181.9 ps    +686.0 ps    +58.2 ps
-data macro 1 ``we_in``                              +331.2 ps    +188.4 ps    +697.4 ps    +55.8 ps
-``s_axi_rdata[1]`` D                                +457.3 ps    +85.0 ps     +821.4 ps    +37.6 ps
+NO_INSTALL register D (``spare_00_flop/D``)         +456.9 ps    +203.9 ps    +794.7 ps    +76.9 ps
+tag macro ``we_in``                                 +222.9 ps    +204.8 ps    +631.1 ps    +66.3 ps
+data macro 0 ``we_in``                              +347.3 ps    +183.4 ps    +703.2 ps    +59.1 ps
+data macro 1 ``we_in``                              +334.2 ps    +188.7 ps    +701.7 ps    +56.0 ps
+``s_axi_rdata[1]`` D                                +457.7 ps    +82.7 ps     +821.5 ps    +35.9 ps
 whole design, func                                  +5.2 ps      +22.0 ps     +278.2 ps    +7.6 ps
 whole design, shift                                 +1,058.9 ps  +22.0 ps     +1,083.3 ps  +7.6 ps
 ==================================================  ===========  ===========  ===========  ===========
 
-``byp_kill`` at SS: +212.3, +210.8, +182.7 and +123.9 ps in pipes 0 to 3, the same as revision B. The masks that
-change are M1 to M4 and V1 to V3.
+The endpoints are the same in shift mode, where setup has the slow scan clock's room.
+
+``byp_kill`` at SS: +212.3, +210.8, +182.7 and +123.9 ps in pipes 0 to 3, the same as revision B.
+
+Sign-off
+--------
+
+``make revc-signoff SIGNOFF_ARGS=--record`` (run ``build-1.2-record-c``) gave::
+
+  SIGNOFF FAIL rbu_revc (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, levels, faults, record
+  PASS  frozen       18 of 18 items passed
+  PASS  equiv        6 of 6 items passed
+  FAIL  routing      5 of 6 items passed
+        fail rules/Corner_Spacing/M3: 9 in .../routing/violations.txt: _02308_ and net6825 at 79.155 111.481 um, ...
+  FAIL  drc          3 of 4 items passed
+        fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (38.08, 8.24), (79.16, 111.48)
+
+``frozen`` held base_layers, ports, pins, pin order, outline and clock tree, and found no change on M5 to M9, V4 to
+V9 and Pad, with 28 nets rerouted against a bound of 28. ``equiv`` matched the spare flop to the RTL's ``no_install``
+register, and ``rtl``, ``gatesim``, ``lvs``, ``electrical``, ``slack`` and the rest passed.
+
+The nine corner-spacing markers each pair a net that the edit routed with a neighbour that was held as special
+wiring during the route. The router checks spacing against special wiring but not the corner rule, so it left
+these corners, and the router's own count stayed at the three markers on unread inputs. Both rows stand in
+``signoff/pending``. A fix has to give the router the neighbours with every rule, for example as routed nets that it
+may not change, and was not tried in this build.

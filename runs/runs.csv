@@ -82,3 +82,12 @@ ci-clone-17,2026-12-26,e0d5c0b,place,,,,,,,,,.ci/run in a fresh clone with an em
 release-1.1-build,2026-12-26,7ac3b57,signoff,8.25,0.0,7.0,0,0,45556,6199.3,54.2,make signoff THREADS=8 in a fresh clone with an empty build/ and the locked limits beside it: 123 minutes; SIGNOFF PASS rbu: 30 passed; SIGNOFF PASS rbu_eco: 31 passed; every own check passed on both; release-targets 13 of 13 met; every stage database and both final databases equal to the recorded build's (SHA-1)
 release-1.1,2026-12-26,7ac3b57,signoff,8.25,0.0,7.0,0,0,45556,6199.3,54.2,signoff run --release on both configurations of release-1.1-build: SIGNOFF PASS rbu: 30 passed (not applicable: frozen; antenna; levels; faults); SIGNOFF PASS rbu_eco: 31 passed (not applicable: antenna; levels; faults); record 21 of 21 on each
 ci-clone-18,2026-12-26,a07ec90,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at the Makefile's default threads with no other run: 13 passed 0 failed in 12 minutes (725 s)
+spares-trial,2026-12-26,5224c38,cts,0.2,,5.0,0,,44115,5945.4,,spare step on release 1.1's global placement in a copy of the build folder at 4 threads: 44 groups 535 cells 55.4 um2 2.71 uW at SS; 3_place figures equal to the recorded build's (WNS +36.0 ps); tree took all 5999 flops on chains; clock skew in the flow's figure 9 ps higher
+build-1.2-recover-1,2026-12-26,6c11fcf,recover,-1.9,-2.4,7.6,0,0,46145,6260.1,55.1,spare base through recovery at 8 threads: post-route left a port-leaf path to a cloned clock gate's enable at -0.03 ps and recovery failed its 5 ps setup floor at -1.9 ps
+build-1.2-recover-2,2026-12-26,4285c24,recover,8.2,0.0,5.9,0,0,46145,6260.1,55.1,SLVT step on every LVT cell of every path under 8 ps: 106 cells to SLVT; leakage at SS 205.7 uW over the 199.0 uW target
+revc-trial-1,2026-12-26,c3f5020,signoff,10.3,0.0,5.9,0,,,,,first metal-only edit on the first revision B of the spare base: 11 spares 24 nets; timing equal to revision B's; frozen with every layer listed found M5 M6 M7 V4 V5 V6 changed on six nets
+revc-trial-2,2026-12-26,2c69bab,signoff,,,,,,,,,edit with low taps and kept upper wiring on the same revision B: 12 spares 25 nets; frozen found no change on M5 to M9 V4 to V9 Pad; nets_rerouted 25
+ci-clone-19,2026-12-26,58c7a13,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4 threads beside the release 1.2 build: 15 passed 0 failed in 14 minutes
+build-1.2-record-a,2026-12-26,44c00ac,signoff,8.38,0.0,7.55,0,0,46145,6260.1,55.1,release 1.2 base (spares and SLVT step) signed off with make base-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS rbu: 29 passed; every own check passed; power 67.173 mW; leakage at SS 194.6 uW; hold cells 910; clock skew 73.6 ps; port skew 40.6 ps
+build-1.2-record-b,2026-12-26,44c00ac,signoff,5.22,0.0,7.55,0,0,46280,6277.3,55.1,revision B's ECO on the release 1.2 base with the pin pockets kept clear: 135 added 0 moved 8 resized 241 nets rerouted; make eco-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS rbu_eco: 30 passed; every own check passed; byp_kill +212.4 +210.8 +182.7 +123.9 ps
+build-1.2-record-c,2026-12-26,5807613,signoff,5.22,0.0,7.55,0,2,46280,6277.3,55.1,revision C by connections alone on revision B's final database: 14 spares 28 nets; make revc-signoff SIGNOFF_ARGS=--record: SIGNOFF FAIL rbu_revc: 28 passed; failed: routing (9 Corner_Spacing markers on M3) and drc (2 M3.S.6); frozen passed with no change on M5 to M9 V4 to V9 Pad and nets_rerouted 28
