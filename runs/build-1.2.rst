@@ -54,8 +54,10 @@ DEF for the GDS was written after extraction, which orders the wires and drops t
 written first. The run after both fixes failed only ``routing`` and ``drc``, on M3 corner spacing between the new
 routes and neighbours that were held as special wiring (``runs/revc.rst``). Those rows stand in ``signoff/pending``.
 
-``make release-targets`` met 11 of the 13 targets. ``metal_only`` is listed pending, since revision C is not signed
-off, and ``pins`` waited for revision C's pin comparison, which ran after it.
+``make release-targets`` met 12 of the 13 targets::
+
+  PENDING metal_only  revision C signed off, no mask above M4      sign-off FAIL, frozen pass, 18 items
+  release-targets: 12 of 13 met, 1 missed and listed pending, 0 missed, 0 without a figure
 
 Results
 -------
@@ -80,6 +82,6 @@ ECO                                                            135 added, 0 move
                                                                8 resized           28 nets
 =========================================  ==================  ==================  ==================
 
-Every own check passed on revisions A and B: views, check-floorplan, vt-mix, spares, m7-bands, scan-shift, xcheck,
-views-check, abstract-check and abstract-pins, with bench-depths on A and macros-frozen on B. The abstracts of A and B
-came out unchanged from release 1.1.
+Every own check passed on all three revisions: views, check-floorplan, vt-mix, spares, m7-bands, scan-shift, xcheck,
+views-check, abstract-check and abstract-pins, with bench-depths on A and macros-frozen on B and C. The abstracts of A
+and B came out unchanged from release 1.1, and revision C's is revision B's.
