@@ -1,4 +1,4 @@
-# Bench at the accepted replay-queue depths, outside CI
+# Bench at the accepted replay-queue depths
 
 BENCH_DEPTHS ?= 24 32 41 48
 DEPTHS_DIR   ?= build/bench-depths
