@@ -131,8 +131,9 @@ buffer.
 The insertion delay runs from the clock pin to the register clock pins. The table gives the earliest register with
 the early derate and the latest with the late derate, from the timing models (rising edge), and the mean over
 ``clk``'s registers without derates, from sign-off. Release 1.1 rebuilds the clock tree, so its figures differ from
-release 1.0.1's. Those of release 1.1 are from its recorded base (run ``build-1.1-record``, the timing models in
-``views/rbu/``); revision B's tree is the same.
+release 1.0.1's. Those of release 1.1 are from its recorded base (run ``build-1.1-record``). Release 1.2's spare
+flops join the tree, which was built again; its figures are from its recorded base (run ``build-1.2-record-a``, the
+timing models in ``views/rbu/``). Revisions B and C keep revision A's tree.
 
 ======  =========  ==================  ==================  ==================
 Corner  Release    ``clk`` min to max  ``axi_clk`` min to  ``clk`` mean
@@ -140,15 +141,18 @@ Corner  Release    ``clk`` min to max  ``axi_clk`` min to  ``clk`` mean
 ======  =========  ==================  ==================  ==================
 SS      1.0.1      268 to 429 ps       360 to 418 ps       383 ps
 SS      1.1        184 to 297 ps       234 to 306 ps       275 ps
+SS      1.2        173 to 282 ps       222 to 294 ps       263 ps
 TT      1.0.1      206 to 329 ps       269 to 311 ps       285 ps
 TT      1.1        146 to 234 ps       172 to 225 ps       208 ps
+TT      1.2        136 to 218 ps       164 to 216 ps       197 ps
 FF      1.0.1      170 to 277 ps       217 to 250 ps       229 ps
 FF      1.1        124 to 198 ps       136 to 177 ps       171 ps
+FF      1.2        114 to 182 ps       130 to 171 ps       161 ps
 ======  =========  ==================  ==================  ==================
 
 Every port budget of the specification counts from the mean clock arrival at the block's registers, not from the
 clock pin. The registers that drive or capture the ports lie within 50.7 ps of that mean at SS in release 1.0.1 and
-within 39.8 ps in release 1.1 (limit 5% of the period). For the budgets to hold, the chip's registers
+within 39.8 ps in release 1.1 and 40.6 ps in release 1.2 (limit 5% of the period). For the budgets to hold, the chip's registers
 that talk to the block must be clocked at the block's mean arrival, so the chip tree has to treat ``clk`` and
 ``axi_clk`` of each copy as sinks with an insertion delay equal to the mean above and balance its own sinks against
 that. The spread without derates is inside the block and is already counted in its timing.
@@ -159,6 +163,10 @@ SS (77 ps at TT, 58 ps at FF), and ``axi_clk``'s registers moved by as much (234
 block's inputs lose from their setup margin and its outputs from their hold margin. No delay was added at the block's
 clock root to keep the old figure, because it would cost clock power at the full rate in every copy and move the
 block away from the chip's own insertion delay.
+
+Release 1.2 moves the mean arrival again, about 12 ps earlier than release 1.1's at SS (11 ps at TT, 10 ps at FF),
+and ``axi_clk``'s registers by as much. A chip balanced to release 1.1 should take the new means, or lose that much of
+the block's input setup and output hold margins.
 
 Resets
 ------

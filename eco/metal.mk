@@ -4,15 +4,20 @@ METAL_BASE_ODB     ?= $(ECO_BUILD)/6_final.odb
 METAL_DATA_DELAYS  ?= 2
 METAL_BOTTOM_LAYER ?= M2
 METAL_TOP_LAYER    ?= M4
+# held metal within this many um of the routed nets' pins is mirrored as
+# routing obstructions in the routing session (0: none)
+METAL_MIRROR_MARGIN ?= 3
 METAL_SIGS  := $(REVC_BUILD)/signatures
 METAL_RUN   := FLOW_RESULTS=$(REVC_BUILD) FLOW_REPORTS=$(REVC_BUILD)/reports FLOW_LOGS=$(REVC_BUILD)/logs \
   METAL_BASE_ODB=$(abspath $(METAL_BASE_ODB)) METAL_EDITED_ODB=$(REVC_BUILD)/5_metal_edit.odb \
   METAL_NETS=$(REVC_BUILD)/reports/metal_nets.txt METAL_SCRATCH_ODB=$(REVC_BUILD)/5_metal_held.odb \
-  METAL_ROUTED_ODB=$(REVC_BUILD)/5_metal_routed.odb METAL_RESULT_ODB=$(REVC_BUILD)/6_final.odb \
+  METAL_ROUTED_ODB=$(REVC_BUILD)/5_metal_routed.odb METAL_SPLICED_ODB=$(REVC_BUILD)/6_metal_spliced.odb \
+  METAL_RESULT_ODB=$(REVC_BUILD)/6_final.odb \
   METAL_ROUTE_NETS=$(REVC_BUILD)/reports/metal_route_nets.txt METAL_KEPT=$(REVC_BUILD)/reports/metal_kept.json \
-  METAL_DATA_DELAYS=$(METAL_DATA_DELAYS) METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER)
+  METAL_DATA_DELAYS=$(METAL_DATA_DELAYS) METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
+  METAL_MIRROR_MARGIN=$(METAL_MIRROR_MARGIN)
 
-.PHONY: revc-edit revc-route revc-report revc-gds revc-signoff
+.PHONY: revc-edit revc-route revc-report revc-gds revc-signoff revc-check-case
 
 ifneq ($(abspath $(BLOCK_BUILD)),$(abspath $(REVC_BUILD)))
 
@@ -37,8 +42,8 @@ $(METAL_SIGS)/edit.sig: $(METAL_BASE_ODB) FORCE
 
 $(METAL_SIGS)/route.sig: $(REVC_BUILD)/5_metal_edit.odb FORCE
 	@$(STAMP) $@ $< $(REVC_BUILD)/reports/metal_nets.txt flow/scripts/metal_hold.py flow/scripts/metal_wires.py flow/scripts/metal_route.tcl flow/scripts/pin_pockets.tcl \
-	  flow/scripts/metal_splice.py flow/scripts/metal_extract.tcl \
-	  -- METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
+	  flow/scripts/metal_splice.py flow/scripts/metal_check.tcl flow/scripts/metal_extract.tcl \
+	  -- METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER) METAL_MIRROR_MARGIN=$(METAL_MIRROR_MARGIN) \
 	  POSTROUTE_DRT_END_ITERATION=$(POSTROUTE_DRT_END_ITERATION)
 
 $(METAL_SIGS)/report.sig: $(REVC_BUILD)/6_final.odb FORCE
@@ -58,12 +63,27 @@ $(REVC_BUILD)/5_metal_edit.odb: $(METAL_SIGS)/edit.sig
 # The changed nets are routed with every other net held, and their wires are
 # spliced into the edited layout.
 $(REVC_BUILD)/6_final.odb: $(METAL_SIGS)/route.sig
+	@rm -f $@
 	$(call metal_stage,5_metal_hold,$(METAL_RUN) $(OPENROAD) -python -exit flow/scripts/metal_hold.py)
 	$(call metal_stage,5_metal_route,$(METAL_RUN) FLOW_THREADS=$(THREADS) \
 	  FLOW_POSTROUTE_DRT_END_ITERATION=$(POSTROUTE_DRT_END_ITERATION) $(OPENROAD) -exit -no_init flow/scripts/metal_route.tcl)
 	$(call metal_stage,6_metal_splice,$(METAL_RUN) $(OPENROAD) -python -exit flow/scripts/metal_splice.py)
+	$(call metal_stage,6_metal_check,$(METAL_RUN) FLOW_THREADS=$(THREADS) $(OPENROAD) -exit -no_init flow/scripts/metal_check.tcl)
 	$(call metal_stage,6_metal_extract,$(METAL_RUN) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init flow/scripts/metal_extract.tcl)
-	@grep "^metal" $(REVC_BUILD)/logs/5_metal_*.log $(REVC_BUILD)/logs/6_metal_splice.log
+	@grep "^metal" $(REVC_BUILD)/logs/5_metal_*.log $(REVC_BUILD)/logs/6_metal_splice.log $(REVC_BUILD)/logs/6_metal_check.log
+
+# The route's rule check, seen to fail on a bad input: the same edit routed
+# without the mirrored obstructions, which leaves corner-spacing markers
+# between the routed nets and held neighbours on M3.
+revc-check-case:
+	@rm -rf $(BUILD)/revc-nomirror; mkdir -p $(BUILD)/revc-nomirror
+	@if $(MAKE) --no-print-directory revc-route REVC_BUILD=$(BUILD)/revc-nomirror METAL_MIRROR_MARGIN=0 \
+	  > $(BUILD)/revc-nomirror/make.log 2>&1; then \
+	  echo "[revc] check case: the route's check passed a layout routed without mirrors"; exit 1; fi
+	@grep -q "markers on changed nets" $(BUILD)/revc-nomirror/logs/6_metal_check.log \
+	  || { tail -20 $(BUILD)/revc-nomirror/make.log; echo "[revc] check case: the run failed elsewhere"; exit 1; }
+	@grep "^metal check" $(BUILD)/revc-nomirror/logs/6_metal_check.log
+	@echo "[revc] check case: the route's check fails on a layout routed without mirrors, as it should"
 
 # both modes at SS, TT and FF on the extraction, gated
 $(REVC_BUILD)/reports/6_revc.timing.txt: $(METAL_SIGS)/report.sig

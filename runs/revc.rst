@@ -103,6 +103,76 @@ register, and ``rtl``, ``gatesim``, ``lvs``, ``electrical``, ``slack`` and the r
 
 The nine corner-spacing markers each pair a net that the edit routed with a neighbour that was held as special
 wiring during the route. The router checks spacing against special wiring but not the corner rule, so it left
-these corners, and the router's own count stayed at the three markers on unread inputs. Both rows stand in
-``signoff/pending``. A fix has to give the router the neighbours with every rule, for example as routed nets that it
-may not change, and was not tried in this build.
+these corners, and the router's own count stayed at the three markers on unread inputs. The fix follows.
+
+Corner spacing against held neighbours
+--------------------------------------
+
+The router's rule check (``drt::check_drc``) was run in four windows of 6 x 6 um around four of the nine markers:
+
+=========================================================================  ==================
+Layout                                                                     corner markers
+=========================================================================  ==================
+routing session, neighbours held as special wiring (``5_metal_routed``)   0
+the same, with the special flag cleared on every held net                  0
+the same, with held metal within 3 um copied as routing obstructions      5 (and 1 EOL keep-out)
+spliced final database, every wire ordinary (``6_final``)                  5
+=========================================================================  ==================
+
+The shapes are the same in all four (``_02308_`` ends at y = 111.474 um on M3, ``net6825`` starts at 111.507 um on
+the next track, and their via enclosures meet within 0.020 um). The router checks spacing against special wiring,
+but not the corner and end-of-line keep-out rules of M1 to M4; against an obstruction of the same shape it checks
+them all.
+
+Two ways were tried:
+
+- Held nets kept as ordinary routed nets marked ``dont_touch``, the ports' nets above M4 as special wiring. The
+  router took them as its own: its first pass reported 244 markers on held nets, and by the 17th it was ripping up
+  and routing held nets (DRT-0255, no path for the clock net ``_40914_``). It changes nets that it must not, and was
+  dropped. It also breaks the requirement that every other net be held as special wiring.
+- Held nets as special wiring, as before, and near the routed nets each held net's metal on M1 to M4, patches and
+  via enclosures included, also laid down as a routing obstruction of the same shape. The scratch layout alone has
+  them: the splice takes only the routed nets' wires into revision B's layout. ``flow/scripts/metal_hold.py``
+  mirrors the held metal within ``METAL_MIRROR_MARGIN`` (3 um) of each routed net's pins, 487,191 shapes, and the
+  route took 2 minutes as before.
+
+The stage now also checks its result. After the splice, ``flow/scripts/metal_check.tcl`` runs the router's checker
+on the ordinary wires in a box 2 um around each changed net's pins, and fails on any marker with a changed net among
+its sources. Only a layout that passes becomes ``6_final.odb``. ``make revc-check-case`` routes the same edit
+without the mirrors (``METAL_MIRROR_MARGIN=0``), and the check fails on it, as it failed on the recorded build's
+layout:
+
+===============================================  ========================  =============================
+Layout                                           markers on changed nets   markers among unchanged nets
+===============================================  ========================  =============================
+recorded build's revision C (no mirrors)         9 (fail)                  83
+``make revc-check-case`` (no mirrors, 4 threads)  9 (fail)                  83
+``make revc-route`` with mirrors (8 threads)     0                         83
+===============================================  ========================  =============================
+
+The 83 markers among unchanged nets are revision B's: the same check on revision B's final database, in the same 28
+boxes, finds the same 83 (rule, layer and box), and sign-off's ``routing`` check passes revision B.
+
+::
+
+  metal hold: 487191 held metal shapes up to M4 within 3 um of the routed nets' pins mirrored as routing obstructions
+  metal route: 3 router violations, 0 on routed nets, 0 where a branch joins its own wiring, 3 on held nets only
+  metal splice: 28 wires spliced into /work/main/build/revc/6_metal_spliced.odb
+  metal check: 28 changed nets checked in 28 boxes, 0 markers on changed nets, 83 between unchanged nets alone
+
+Timing on the new routes (``make revc-report``), run ``revc-corner-1``:
+
+==================================================  ===========  ===========  ===========  ===========
+Endpoint (func)                                     setup SS     hold SS      setup FF     hold FF
+==================================================  ===========  ===========  ===========  ===========
+NO_INSTALL register D (``spare_00_flop/D``)         +458.0 ps    +202.9 ps    +795.1 ps    +76.6 ps
+tag macro ``we_in``                                 +220.3 ps    +203.7 ps    +629.3 ps    +65.6 ps
+data macro 0 ``we_in``                              +353.3 ps    +177.4 ps    +706.6 ps    +55.8 ps
+data macro 1 ``we_in``                              +329.7 ps    +192.6 ps    +699.4 ps    +58.0 ps
+``s_axi_rdata[1]`` D                                +447.0 ps    +82.5 ps     +816.7 ps    +35.6 ps
+whole design, func                                  +5.2 ps      +22.0 ps     +278.2 ps    +7.6 ps
+whole design, shift                                 +1,058.9 ps  +22.0 ps     +1,083.3 ps  +7.6 ps
+==================================================  ===========  ===========  ===========  ===========
+
+``byp_kill`` at SS: +212.3, +210.8, +182.6 and +123.8 ps in pipes 0 to 3.
+

@@ -32,7 +32,9 @@ odb.read_db(base, base_odb)
 base_block = base.getChip().getBlock()
 
 
-def hold(net, wire, skipped=()):
+def hold(net, wire, skipped=(), mirror=None):
+    """Holds the wire as special wiring; with mirror, the metal shapes that it
+    draws are appended to that list as (layer, box)."""
     swire = odb.dbSWire_create(net, "ROUTED")
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -48,14 +50,24 @@ def hold(net, wire, skipped=()):
             geometry = shape.shape
             if geometry.isVia():
                 x, y = geometry.getViaXY()
-                odb.dbSBox_create(swire, geometry.getTechVia() or geometry.getVia(), x, y, "NONE")
+                via = geometry.getTechVia() or geometry.getVia()
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+                if mirror is not None:
+                    for box in via.getBoxes():
+                        if box.getTechLayer().getType() == "ROUTING":
+                            mirror.append((box.getTechLayer(), (box.xMin() + x, box.yMin() + y,
+                                                                box.xMax() + x, box.yMax() + y)))
             else:
-                odb.dbSBox_create(swire, geometry.getTechLayer(), geometry.xMin(), geometry.yMin(),
-                                  geometry.xMax(), geometry.yMax(), "NONE")
+                box = (geometry.xMin(), geometry.yMin(), geometry.xMax(), geometry.yMax())
+                odb.dbSBox_create(swire, geometry.getTechLayer(), *box, "NONE")
+                if mirror is not None:
+                    mirror.append((geometry.getTechLayer(), box))
             count += 1
     if not skipped:
         for layer, box in metal_wires.patch_boxes(wire):
             odb.dbSBox_create(swire, layer, *box, "NONE")
+            if mirror is not None:
+                mirror.append((layer, tuple(box)))
             count += 1
     return count
 
@@ -118,22 +130,54 @@ for name in changed:
     print(f"metal hold: {name} keeps {len(kept[name])} of {len(found)} wire steps ({shapes} shapes held), "
           f"{len(stub)} lead to {len(lost)} lost pins, branch {branch.getName()} joins its pins")
 
+# The router checks spacing against special wiring, but not the corner and
+# end-of-line keep-out rules of M1 to M4. Near the routed nets, the metal that
+# each held net draws on the routing layers and below is also laid down as a
+# routing obstruction of the same shape, against which the router checks
+# every rule. The scratch layout alone holds them; the splice takes only the
+# routed nets' wires.
+margin = int(float(os.environ.get("METAL_MIRROR_MARGIN", "3")) * block.getDbUnitsPerMicron())
+regions = []
+for name in route:
+    boxes = [iterm.getBBox() for iterm in block.findNet(name).getITerms()]
+    boxes += [bterm.getBBox() for bterm in block.findNet(name).getBTerms()]
+    if margin > 0 and boxes:
+        regions.append((min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+                        max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin))
+outer = (min(r[0] for r in regions), min(r[1] for r in regions),
+         max(r[2] for r in regions), max(r[3] for r in regions)) if regions else None
+
+
+def near_routed(box):
+    if outer is None or box[2] < outer[0] or box[0] > outer[2] or box[3] < outer[1] or box[1] > outer[3]:
+        return False
+    return any(box[2] >= r[0] and box[0] <= r[2] and box[3] >= r[1] and box[1] <= r[3] for r in regions)
+
+
 # every other signal net is held as special wiring, patches included
 held = 0
 held_shapes = 0
+mirrored = 0
 for net in block.getNets():
     if net.isSpecial() or net.getName() in changed_names or net.getName() in route:
         continue
     wire = net.getWire()
     if wire is None:
         continue
-    held_shapes += hold(net, wire)
+    shapes = []
+    held_shapes += hold(net, wire, mirror=shapes)
+    for layer, box in shapes:
+        if layer.getRoutingLevel() <= top_level and near_routed(box):
+            odb.dbObstruction_create(block, layer, *box)
+            mirrored += 1
     odb.dbWire_destroy(wire)
     net.clearGuides()
     net.setSpecial()
     held += 1
 print(f"metal hold: {len(route)} nets to route, {len(kept)} of them branches, {held} nets held with "
       f"{held_shapes} special shapes")
+print(f"metal hold: {mirrored} held metal shapes up to {top_layer} within {margin / block.getDbUnitsPerMicron():g} um "
+      f"of the routed nets' pins mirrored as routing obstructions")
 
 with open(route_file, "w") as handle:
     handle.writelines(f"{name}\n" for name in route)

@@ -12,7 +12,7 @@ import metal_wires  # noqa: E402
 edited_odb = os.environ["METAL_EDITED_ODB"]
 nets_file = os.environ["METAL_NETS"]
 routed_odb = os.environ["METAL_ROUTED_ODB"]
-result_odb = os.environ["METAL_RESULT_ODB"]
+result_odb = os.environ["METAL_SPLICED_ODB"]
 with open(os.environ["METAL_KEPT"]) as handle:
     kept = json.load(handle)
 
