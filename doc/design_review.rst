@@ -383,10 +383,12 @@ to S5 are its findings. J1 to J6 are the faults that the job itself ran into, an
      - The router checks spacing against the held neighbours but not the corner and end-of-line keep-out rules of
        M1 to M4, so revision C's first new routes left 9 M3 corners too close to them.
      - medium
-     - Near the routed nets, each held net's metal on M1 to M4 is also laid down as a routing obstruction of the
-       same shape in the scratch layout, against which the router checks every rule. After the splice the stage
-       runs the router's checker on the ordinary wires around each changed net and fails on a marker that touches
-       one; ``make revc-check-case`` shows it failing on the same edit routed without the obstructions.
+     - Each held net's metal on M1 to M4 is also laid down as a routing obstruction of the same shape in the
+       scratch layout, against which the router checks every rule. (Mirroring only within 3 um of the routed
+       nets' pins left one marker where a net ran beyond that region.) After the splice the stage runs the
+       router's checker on the ordinary wires in a box around each changed net's whole wire and fails on a marker
+       that touches one; ``make revc-check-case`` shows it failing on the same edit routed without the
+       obstructions.
      - ``6_metal_check`` in ``make revc-route``; ``make revc-check-case``; sign-off of ``rbu_revc`` (routing, drc)
    * - J6
      - ``rbu_revc`` has no rows in ``runs/signoff.csv``, so ``--release`` would find nothing to compare against.

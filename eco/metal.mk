@@ -4,18 +4,19 @@ METAL_BASE_ODB     ?= $(ECO_BUILD)/6_final.odb
 METAL_DATA_DELAYS  ?= 2
 METAL_BOTTOM_LAYER ?= M2
 METAL_TOP_LAYER    ?= M4
-# held metal within this many um of the routed nets' pins is mirrored as
-# routing obstructions in the routing session (0: none)
-METAL_MIRROR_MARGIN ?= 3
+# held metal up to the top layer is mirrored as routing obstructions in the
+# routing session (0: not)
+METAL_MIRROR ?= 1
 METAL_SIGS  := $(REVC_BUILD)/signatures
 METAL_RUN   := FLOW_RESULTS=$(REVC_BUILD) FLOW_REPORTS=$(REVC_BUILD)/reports FLOW_LOGS=$(REVC_BUILD)/logs \
   METAL_BASE_ODB=$(abspath $(METAL_BASE_ODB)) METAL_EDITED_ODB=$(REVC_BUILD)/5_metal_edit.odb \
   METAL_NETS=$(REVC_BUILD)/reports/metal_nets.txt METAL_SCRATCH_ODB=$(REVC_BUILD)/5_metal_held.odb \
   METAL_ROUTED_ODB=$(REVC_BUILD)/5_metal_routed.odb METAL_SPLICED_ODB=$(REVC_BUILD)/6_metal_spliced.odb \
+  METAL_CHECK_BOXES=$(REVC_BUILD)/reports/metal_check_boxes.txt \
   METAL_RESULT_ODB=$(REVC_BUILD)/6_final.odb \
   METAL_ROUTE_NETS=$(REVC_BUILD)/reports/metal_route_nets.txt METAL_KEPT=$(REVC_BUILD)/reports/metal_kept.json \
   METAL_DATA_DELAYS=$(METAL_DATA_DELAYS) METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
-  METAL_MIRROR_MARGIN=$(METAL_MIRROR_MARGIN)
+  METAL_MIRROR=$(METAL_MIRROR)
 
 .PHONY: revc-edit revc-route revc-report revc-gds revc-signoff revc-check-case
 
@@ -43,7 +44,7 @@ $(METAL_SIGS)/edit.sig: $(METAL_BASE_ODB) FORCE
 $(METAL_SIGS)/route.sig: $(REVC_BUILD)/5_metal_edit.odb FORCE
 	@$(STAMP) $@ $< $(REVC_BUILD)/reports/metal_nets.txt flow/scripts/metal_hold.py flow/scripts/metal_wires.py flow/scripts/metal_route.tcl flow/scripts/pin_pockets.tcl \
 	  flow/scripts/metal_splice.py flow/scripts/metal_check.tcl flow/scripts/metal_extract.tcl \
-	  -- METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER) METAL_MIRROR_MARGIN=$(METAL_MIRROR_MARGIN) \
+	  -- METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER) METAL_MIRROR=$(METAL_MIRROR) \
 	  POSTROUTE_DRT_END_ITERATION=$(POSTROUTE_DRT_END_ITERATION)
 
 $(METAL_SIGS)/report.sig: $(REVC_BUILD)/6_final.odb FORCE
@@ -77,7 +78,7 @@ $(REVC_BUILD)/6_final.odb: $(METAL_SIGS)/route.sig
 # between the routed nets and held neighbours on M3.
 revc-check-case:
 	@rm -rf $(BUILD)/revc-nomirror; mkdir -p $(BUILD)/revc-nomirror
-	@if $(MAKE) --no-print-directory revc-route REVC_BUILD=$(BUILD)/revc-nomirror METAL_MIRROR_MARGIN=0 \
+	@if $(MAKE) --no-print-directory revc-route REVC_BUILD=$(BUILD)/revc-nomirror METAL_MIRROR=0 \
 	  > $(BUILD)/revc-nomirror/make.log 2>&1; then \
 	  echo "[revc] check case: the route's check passed a layout routed without mirrors"; exit 1; fi
 	@grep -q "markers on changed nets" $(BUILD)/revc-nomirror/logs/6_metal_check.log \

@@ -124,55 +124,67 @@ the next track, and their via enclosures meet within 0.020 um). The router check
 but not the corner and end-of-line keep-out rules of M1 to M4; against an obstruction of the same shape it checks
 them all.
 
-Two ways were tried:
+Three ways were tried:
 
 - Held nets kept as ordinary routed nets marked ``dont_touch``, the ports' nets above M4 as special wiring. The
   router took them as its own: its first pass reported 244 markers on held nets, and by the 17th it was ripping up
   and routing held nets (DRT-0255, no path for the clock net ``_40914_``). It changes nets that it must not, and was
   dropped. It also breaks the requirement that every other net be held as special wiring.
-- Held nets as special wiring, as before, and near the routed nets each held net's metal on M1 to M4, patches and
-  via enclosures included, also laid down as a routing obstruction of the same shape. The scratch layout alone has
-  them: the splice takes only the routed nets' wires into revision B's layout. ``flow/scripts/metal_hold.py``
-  mirrors the held metal within ``METAL_MIRROR_MARGIN`` (3 um) of each routed net's pins, 487,191 shapes, and the
-  route took 2 minutes as before.
+- Held nets as special wiring, as before, and each held net's metal on M1 to M4 within 3 um of the routed nets'
+  pins, patches and via enclosures included, also laid down as a routing obstruction of the same shape (487,191
+  shapes, run ``revc-corner-1``). The route check (below) passed, but sign-off's ``routing`` and ``drc`` found one
+  corner marker left, where ``revc_no_install_far1`` ran 3.7 um beyond its pins' box, outside both the mirrored
+  region and the check's boxes, which were drawn around the pins::
+
+    fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: revc_no_install_far1 and
+         u_backend.u_correction.u_data0.rdata[90] at 81.459 98.724 um
+    fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (81.46, 98.72) in rbu
+
+- The same with every held net's metal on M1 to M4 mirrored, over the whole die (1,713,388 shapes; run
+  ``revc-corner-2``). The route took 2 minutes 11 seconds at 8 threads and 7.9 GB, against 2 minutes without the
+  obstructions. ``flow/scripts/metal_hold.py`` does this unless ``METAL_MIRROR=0``. The scratch layout alone has
+  the obstructions: the splice takes only the routed nets' wires into revision B's layout.
 
 The stage now also checks its result. After the splice, ``flow/scripts/metal_check.tcl`` runs the router's checker
-on the ordinary wires in a box 2 um around each changed net's pins, and fails on any marker with a changed net among
-its sources. Only a layout that passes becomes ``6_final.odb``. ``make revc-check-case`` routes the same edit
-without the mirrors (``METAL_MIRROR_MARGIN=0``), and the check fails on it, as it failed on the recorded build's
-layout:
+on the ordinary wires in a box 1 um around each changed net's whole wire (the splice writes the boxes), and fails on
+any marker with a changed net among its sources. Only a layout that passes becomes ``6_final.odb``.
+``make revc-check-case`` routes the same edit without the mirrors (``METAL_MIRROR=0``), and the check fails on it,
+as it fails on the recorded build's layout:
 
-===============================================  ========================  =============================
-Layout                                           markers on changed nets   markers among unchanged nets
-===============================================  ========================  =============================
-recorded build's revision C (no mirrors)         9 (fail)                  83
-``make revc-check-case`` (no mirrors, 4 threads)  9 (fail)                  83
-``make revc-route`` with mirrors (8 threads)     0                         83
-===============================================  ========================  =============================
+=================================================  ========================  =============================
+Layout                                             markers on changed nets   markers among unchanged nets
+=================================================  ========================  =============================
+``make revc-check-case`` (no mirrors, 8 threads)   9 (fail)                  83
+``revc-corner-1`` (3 um region, pin boxes)         0 (pass; sign-off found   83
+                                                   1 outside the boxes)
+``make revc-route``, ``revc-corner-2``             0                         87
+=================================================  ========================  =============================
 
-The 83 markers among unchanged nets are revision B's: the same check on revision B's final database, in the same 28
-boxes, finds the same 83 (rule, layer and box), and sign-off's ``routing`` check passes revision B.
+Routed without the mirrors at 8 threads, the edit has the same nine corner markers, at the same places, as the
+recorded build's layout, on which the check (then with boxes around the pins) also failed with nine. The markers among unchanged nets are revision B's: the same check on revision B's final
+database, in the same boxes, finds the same 87 (rule, layer and box) for ``revc-corner-2``, and sign-off's
+``routing`` check passes revision B.
 
 ::
 
-  metal hold: 487191 held metal shapes up to M4 within 3 um of the routed nets' pins mirrored as routing obstructions
+  metal hold: 28 nets to route, 1 of them branches, 46590 nets held with 1179240 special shapes
+  metal hold: 1713388 held metal shapes up to M4 mirrored as routing obstructions
   metal route: 3 router violations, 0 on routed nets, 0 where a branch joins its own wiring, 3 on held nets only
   metal splice: 28 wires spliced into /work/main/build/revc/6_metal_spliced.odb
-  metal check: 28 changed nets checked in 28 boxes, 0 markers on changed nets, 83 between unchanged nets alone
+  metal check: 28 changed nets checked in 28 boxes, 0 markers on changed nets, 87 between unchanged nets alone
 
-Timing on the new routes (``make revc-report``), run ``revc-corner-1``:
+Timing on the new routes (``make revc-report``, run ``revc-corner-2``):
 
 ==================================================  ===========  ===========  ===========  ===========
 Endpoint (func)                                     setup SS     hold SS      setup FF     hold FF
 ==================================================  ===========  ===========  ===========  ===========
-NO_INSTALL register D (``spare_00_flop/D``)         +458.0 ps    +202.9 ps    +795.1 ps    +76.6 ps
-tag macro ``we_in``                                 +220.3 ps    +203.7 ps    +629.3 ps    +65.6 ps
-data macro 0 ``we_in``                              +353.3 ps    +177.4 ps    +706.6 ps    +55.8 ps
-data macro 1 ``we_in``                              +329.7 ps    +192.6 ps    +699.4 ps    +58.0 ps
-``s_axi_rdata[1]`` D                                +447.0 ps    +82.5 ps     +816.7 ps    +35.6 ps
+NO_INSTALL register D (``spare_00_flop/D``)         +458.1 ps    +201.5 ps    +795.1 ps    +76.6 ps
+tag macro ``we_in``                                 +222.7 ps    +202.4 ps    +630.7 ps    +64.8 ps
+data macro 0 ``we_in``                              +353.2 ps    +177.6 ps    +706.3 ps    +56.2 ps
+data macro 1 ``we_in``                              +331.3 ps    +191.2 ps    +700.2 ps    +57.3 ps
+``s_axi_rdata[1]`` D                                +445.5 ps    +83.3 ps     +816.0 ps    +36.1 ps
 whole design, func                                  +5.2 ps      +22.0 ps     +278.2 ps    +7.6 ps
 whole design, shift                                 +1,058.9 ps  +22.0 ps     +1,083.3 ps  +7.6 ps
 ==================================================  ===========  ===========  ===========  ===========
 
-``byp_kill`` at SS: +212.3, +210.8, +182.6 and +123.8 ps in pipes 0 to 3.
-
+``byp_kill`` at SS: +212.3, +210.8, +182.7 and +123.9 ps in pipes 0 to 3, revision B's to within 0.1 ps.

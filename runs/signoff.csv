@@ -48,11 +48,11 @@ rbu_revc,core_area_um2,20524.9
 rbu_revc,die_area_um2,21097.8
 rbu_revc,excepted_endpoints,8
 rbu_revc,exceptions,6
-rbu_revc,hold_slack_ns,0.007551
+rbu_revc,hold_slack_ns,0.007552
 rbu_revc,max_delays_ns,1.111
 rbu_revc,period_ns,1.111
 rbu_revc,power_mw,67.1704
-rbu_revc,setup_slack_ns,0.005224
+rbu_revc,setup_slack_ns,0.005216
 rbu_revc,synth_cells,42535
 rbu_revc,timed_endpoints,26574
-rbu_revc,wire_length_um,508489
+rbu_revc,wire_length_um,508540

@@ -2,8 +2,8 @@
 #
 # In the routing session every other net is held as special wiring, and the
 # router checks only spacing against it. Here all wires are ordinary again,
-# and the router's checker runs every rule in a box 2 um around each changed
-# net's pins. A marker with a changed net among its sources fails the
+# and the router's checker runs every rule in a box 1 um around each changed
+# net's whole wire. A marker with a changed net among its sources fails the
 # stage; markers between unchanged nets alone stand in revision B's layout
 # as they are, and are counted. Only a layout that passes becomes the final
 # database.
@@ -12,7 +12,7 @@ read_db $::env(METAL_SPLICED_ODB)
 set_thread_count $::env(FLOW_THREADS)
 set block [ord::get_db_block]
 set reports $::env(FLOW_REPORTS)
-set margin [ord::microns_to_dbu 2.0]
+set margin [ord::microns_to_dbu 1.0]
 
 set handle [open $::env(METAL_NETS)]
 set changed {}
@@ -23,18 +23,21 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 if {![llength $changed]} { error "metal check: no changed nets in $::env(METAL_NETS)" }
 
+# the box of each changed net's wire, from the splice, 1 um wider on every side
+set handle [open $::env(METAL_CHECK_BOXES)]
 set boxes {}
-foreach name $changed {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "metal check: no net $name" }
-  if {[$net getWire] eq "NULL"} { error "metal check: $name has no wire" }
-  set pins [concat [lmap iterm [$net getITerms] { $iterm getBBox }] [lmap bterm [$net getBTerms] { $bterm getBBox }]]
-  if {[llength $pins] < 2} { error "metal check: $name has [llength $pins] pins" }
-  lappend boxes [list $name \
-    [expr {[tcl::mathfunc::min {*}[lmap box $pins { $box xMin }]] - $margin}] \
-    [expr {[tcl::mathfunc::min {*}[lmap box $pins { $box yMin }]] - $margin}] \
-    [expr {[tcl::mathfunc::max {*}[lmap box $pins { $box xMax }]] + $margin}] \
-    [expr {[tcl::mathfunc::max {*}[lmap box $pins { $box yMax }]] + $margin}]]
+foreach line [split [read $handle] "\n"] {
+  if {$line eq {}} { continue }
+  if {[llength $line] != 5} { error "metal check: unparsed line in $::env(METAL_CHECK_BOXES): $line" }
+  lassign $line name x0 y0 x1 y1
+  set name [string map {\\ ""} $name]
+  if {$name ni $changed} { error "metal check: $name is not a changed net" }
+  if {[[$block findNet $name] getWire] eq "NULL"} { error "metal check: $name has no wire" }
+  lappend boxes [list $name [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+close $handle
+if {[llength $boxes] != [llength $changed]} {
+  error "metal check: [llength $boxes] wire boxes for [llength $changed] changed nets"
 }
 
 set ours 0

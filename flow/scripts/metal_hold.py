@@ -131,28 +131,12 @@ for name in changed:
           f"{len(stub)} lead to {len(lost)} lost pins, branch {branch.getName()} joins its pins")
 
 # The router checks spacing against special wiring, but not the corner and
-# end-of-line keep-out rules of M1 to M4. Near the routed nets, the metal that
-# each held net draws on the routing layers and below is also laid down as a
-# routing obstruction of the same shape, against which the router checks
-# every rule. The scratch layout alone holds them; the splice takes only the
-# routed nets' wires.
-margin = int(float(os.environ.get("METAL_MIRROR_MARGIN", "3")) * block.getDbUnitsPerMicron())
-regions = []
-for name in route:
-    boxes = [iterm.getBBox() for iterm in block.findNet(name).getITerms()]
-    boxes += [bterm.getBBox() for bterm in block.findNet(name).getBTerms()]
-    if margin > 0 and boxes:
-        regions.append((min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
-                        max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin))
-outer = (min(r[0] for r in regions), min(r[1] for r in regions),
-         max(r[2] for r in regions), max(r[3] for r in regions)) if regions else None
-
-
-def near_routed(box):
-    if outer is None or box[2] < outer[0] or box[0] > outer[2] or box[3] < outer[1] or box[1] > outer[3]:
-        return False
-    return any(box[2] >= r[0] and box[0] <= r[2] and box[3] >= r[1] and box[1] <= r[3] for r in regions)
-
+# end-of-line keep-out rules of M1 to M4. The metal that each held net draws
+# on the routing layers and below is therefore also laid down as a routing
+# obstruction of the same shape, against which the router checks every rule.
+# The scratch layout alone holds them; the splice takes only the routed nets'
+# wires. METAL_MIRROR=0 leaves them out.
+mirroring = os.environ.get("METAL_MIRROR", "1") != "0"
 
 # every other signal net is held as special wiring, patches included
 held = 0
@@ -166,8 +150,8 @@ for net in block.getNets():
         continue
     shapes = []
     held_shapes += hold(net, wire, mirror=shapes)
-    for layer, box in shapes:
-        if layer.getRoutingLevel() <= top_level and near_routed(box):
+    for layer, box in shapes if mirroring else ():
+        if layer.getRoutingLevel() <= top_level:
             odb.dbObstruction_create(block, layer, *box)
             mirrored += 1
     odb.dbWire_destroy(wire)
@@ -176,8 +160,7 @@ for net in block.getNets():
     held += 1
 print(f"metal hold: {len(route)} nets to route, {len(kept)} of them branches, {held} nets held with "
       f"{held_shapes} special shapes")
-print(f"metal hold: {mirrored} held metal shapes up to {top_layer} within {margin / block.getDbUnitsPerMicron():g} um "
-      f"of the routed nets' pins mirrored as routing obstructions")
+print(f"metal hold: {mirrored} held metal shapes up to {top_layer} mirrored as routing obstructions")
 
 with open(route_file, "w") as handle:
     handle.writelines(f"{name}\n" for name in route)

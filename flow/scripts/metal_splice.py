@@ -88,5 +88,30 @@ for name in changed:
     if decoded(wire) != decoded(source_wire):
         sys.exit(f"metal splice: the wire of {name} differs after the copy")
 
+
+
+def extent(wire):
+    """The box around every shape of a wire, vias included."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    box = None
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            geometry = shape.shape
+            edges = (geometry.xMin(), geometry.yMin(), geometry.xMax(), geometry.yMax())
+            box = edges if box is None else (min(box[0], edges[0]), min(box[1], edges[1]),
+                                             max(box[2], edges[2]), max(box[3], edges[3]))
+    if box is None:
+        sys.exit("metal splice: a spliced wire has no shapes")
+    return box
+
+
+# the box of each changed net's whole wire, for the route's rule check
+with open(os.environ["METAL_CHECK_BOXES"], "w") as handle:
+    for name in changed:
+        handle.write(f"{name} {' '.join(str(edge) for edge in extent(target.findNet(name).getWire()))}\n")
+
 odb.write_db(layout, result_odb)
 print(f"metal splice: {len(changed)} wires spliced into {result_odb}")

@@ -119,7 +119,8 @@ in 14 minutes at 4 threads beside the release 1.2 build, 15 of 15 steps passed (
 | `make revb-synth`, `eco`, `eco-finish`, `eco-gds` | revision B: its synthesis for equivalence, the ECO on the base's routed database, fill and GDS under `build/revb/` |
 | `make eco-signoff` | revision B alone: its views, its whole sign-off (`signoff/rbu_eco.toml`) and our own checks on its final database |
 | `make revc-src`, `revc-bench`, `revc-mutants`, `revc-coverage`, `revc-cases` | revision C's sources from `eco/`, sign-off's function checks on them, and the bench against bad RTL copies |
-| `make revc-synth`, `revc-edit`, `revc-route`, `revc-report`, `revc-gds` | revision C: its synthesis for equivalence, the metal-only edit on revision B's final database, the route and splice of the changed nets, its timing in both modes at SS and FF, and GDS under `build/revc/` |
+| `make revc-synth`, `revc-edit`, `revc-route`, `revc-report`, `revc-gds` | revision C: its synthesis for equivalence, the metal-only edit on revision B's final database, the route and splice of the changed nets with the router's rule check on them, its timing in both modes at SS and FF, and GDS under `build/revc/` |
+| `make revc-check-case` | the route's rule check on the same edit routed without the mirrored obstructions, where it must fail (`runs/revc.rst`) |
 | `make revc-signoff` | revision C alone: its views, its whole sign-off (`signoff/rbu_revc.toml`) and our own checks |
 | `make check-spares ODB=...`, `spares-scan`, `spares-cases`, `pictures-spares` | the spare groups against their plan, the spare flops' chains at placement, the check on four bad copies, and the picture in `runs/layout_spares.png` |
 | `make views`, `views-check`, `views-save` | hand-off views (GDS, LEF, Liberty with OCV for `func` at SS, TT and FF and for `shift` at SS and FF, netlists, SPEF, SDC per mode), their check against the netlist, and the committed copy in `views/` |
