@@ -906,6 +906,10 @@ lost, and a branch net joins its new pin on the lower layers. The upper wire the
 Only the changed nets are routed, in a scratch copy of the layout in which every other net is held as special
 wiring, with its area patches, so that the router cannot move it (``metal_hold.py``, ``metal_route.tcl``). The pins'
 pockets of the abstract are blocked while it routes. Their wires are then appended into the edited layout, where
-every other wire is revision B's as it was (``metal_splice.py``). The masks that change are M1 to M4 and V1 to V3.
+every other wire is revision B's as it was (``metal_splice.py``). The router checks spacing against special wiring
+but not the corner and end-of-line keep-out rules of M1 to M4, so every held net's metal on those layers is also laid
+down in the scratch copy as a routing obstruction of the same shape, against which it checks every rule. The stage
+then runs the router's rule check on the spliced wires in a box 1 um around each changed net's wire, and fails on any
+marker that touches a changed net (``metal_check.tcl``). The masks that change are M1 to M4 and V1 to V3.
 ``[frozen] layers`` in ``signoff/rbu_revc.toml`` holds every other metal and via layer, and ``nets_rerouted`` is bounded
 by the number of nets whose connections the edit changes.

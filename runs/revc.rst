@@ -188,3 +188,28 @@ whole design, shift                                 +1,058.9 ps  +22.0 ps     +1
 ==================================================  ===========  ===========  ===========  ===========
 
 ``byp_kill`` at SS: +212.3, +210.8, +182.7 and +123.9 ps in pipes 0 to 3, revision B's to within 0.1 ps.
+
+Sign-off after the fix
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make revc-signoff SIGNOFF_ARGS=--record`` on this route (run ``revc-corner-2``) passed every check but three that
+were stale: ``routing`` and ``drc`` failed only on their pending rows (``nothing fails under the pending row ...:
+remove the row``), and ``rebuilt`` on the committed views, which were still the previous route's. Every own check
+passed (views, check-floorplan, vt-mix, m7-bands, macros-frozen, spares, scan-shift, xcheck, views-check,
+abstract-check, abstract-pins). With the views saved and ``signoff/pending`` empty, ``signoff run
+signoff/rbu_revc.toml --record`` alone on the same build (run ``build-1.2-record-c2``) gave::
+
+  SIGNOFF PASS rbu_revc: 30 passed; not applicable: antenna, levels, faults, record
+  PASS  rebuilt      11 of 11 items passed, 3 s
+  PASS  frozen       18 of 18 items passed, 146 s
+  PASS  equiv        6 of 6 items passed, 155 s
+  PASS  routing      6 of 6 items passed, 464 s
+  PASS  drc          3 of 3 items passed, 733 s
+
+``routing`` counted 0 router violations, and ``drc`` 0 markers in its 47 windows, besides 21,144 in the rules that
+stock blocks break too.
+
+``frozen`` found no change on M5 to M9, V4 to V9 and Pad, with 28 nets rerouted against a bound of 28. Setup at SS
+is +5.22 ps in function and +1,058.9 ps in shift mode, hold at FF +7.55 ps, power 67.170 mW. ``make
+release-targets`` then met all 13 of release 1.2's targets, ``metal_only`` among them.
+
