@@ -52,12 +52,16 @@ spare flop's QN drove the three write-enable gates 130 um away (0.69 ns at SS), 
 gave 0.41 ns. A second buffer half way brought every pin under the limit. The same run failed ``lvs``, because the
 DEF for the GDS was written after extraction, which orders the wires and drops the router's patches; it is now
 written first. The run after both fixes failed only ``routing`` and ``drc``, on M3 corner spacing between the new
-routes and neighbours that were held as special wiring (``runs/revc.rst``). Those rows stand in ``signoff/pending``.
-
-``make release-targets`` met 12 of the 13 targets::
+routes and neighbours that were held as special wiring (``runs/revc.rst``), and ``make release-targets`` then met
+12 of the 13 targets::
 
   PENDING metal_only  revision C signed off, no mask above M4      sign-off FAIL, frozen pass, 18 items
   release-targets: 12 of 13 met, 1 missed and listed pending, 0 missed, 0 without a figure
+
+The route now gives the router every held net's metal on M1 to M4 as obstructions of the same shape and checks its
+own result (``runs/revc.rst``). Revision C's record was made again on that route (runs ``revc-corner-2`` and
+``build-1.2-record-c2``): ``SIGNOFF PASS rbu_revc: 30 passed``, every own check passed, and ``make release-targets``
+met all 13 targets. The table gives revision C's figures from that record.
 
 Results
 -------
@@ -65,8 +69,7 @@ Results
 =========================================  ==================  ==================  ==================
 Figure                                     Revision A          Revision B          Revision C
 =========================================  ==================  ==================  ==================
-sign-off                                   PASS, 29 passed     PASS, 30 passed     FAIL, 28 passed
-                                                                                   (routing, drc)
+sign-off                                   PASS, 29 passed     PASS, 30 passed     PASS, 30 passed
 setup at SS, func                          +8.38 ps            +5.22 ps            +5.22 ps
 hold at FF, both modes                     +7.55 ps            +7.55 ps            +7.55 ps
 clock skew / port-register skew            73.6 / 40.6 ps      73.6 / 40.0 ps      73.6 / 39.9 ps
@@ -74,7 +77,7 @@ workload power at TT                       67.173 mW           67.169 mW        
 standard-cell leakage at SS                194.6 uW            196.2 uW            196.2 uW
 cell area                                  6,260.1 um2         6,277.3 um2         6,277.3 um2
 placed cells                               46,145              46,280              46,280
-hold cells                                 910                 945
+hold cells                                 910                 945                 945
 ``byp_kill`` at SS, pipes 0 to 3           +252.2, +235.6,     +212.4, +210.8,     +212.3, +210.8,
                                            +187.8, +174.8 ps   +182.7, +123.9 ps   +182.7, +123.9 ps
 SLVT share                                 0.11%               0.13%               0.13%

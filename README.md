@@ -11,12 +11,12 @@ when the page is relocating, and writes the corrected reference back to the ROB.
 Release 1.2 adds 44 groups of spare cells to the base and a third revision. Revision C sets CTRL bit 1,
 NO_INSTALL, which keeps new entries out of the forwarding cache, and it is made from those spares on revision B's
 final database by connections alone, changing only M1 to M4 and V1 to V3. Its recorded build (runs
-`build-1.2-record-a`, `-b` and `-c`) gave `SIGNOFF PASS rbu: 29 passed` and `SIGNOFF PASS rbu_eco: 30 passed` with
-every own check passed, and `SIGNOFF FAIL rbu_revc: 28 passed; failed: routing, drc` with every own check passed: revision C's new routes break
-M3 corner spacing against held neighbours in 9 places, which `signoff/pending` lists. Release 1.2 is **not
-released**: revision C is not signed off, and the rebuild from a fresh clone and `signoff run --release` on all three
-configurations have not been run, so release 1.1 stays the signed-off release. The spare mix, the metal-only edit and release 1.2's targets are in `doc/spec.rst`, revision C's record in
-`runs/revc.rst` and this build's record in `runs/build-1.2.rst`.
+`build-1.2-record-a`, `-b` and `-c2`) gave `SIGNOFF PASS rbu: 29 passed`, `SIGNOFF PASS rbu_eco: 30 passed` and
+`SIGNOFF PASS rbu_revc: 30 passed`, with every own check passed and all 13 of release 1.2's targets met. Release 1.2
+is **not released** until the rebuild from a fresh clone and `signoff run --release` on all three configurations
+have passed (`runs/release.rst`), so release 1.1 stays the signed-off release. The spare mix, the metal-only edit and
+release 1.2's targets are in `doc/spec.rst`, revision C's record in `runs/revc.rst` and this build's record in
+`runs/build-1.2.rst`.
 
 Release 1.1 (commit 7ac3b57) is **signed off** in both revisions. It rebuilt the base of release 1.0.1 for power and
 area, and `make signoff` rebuilt both of its revisions from a fresh clone with every own check passed and all 13 of
@@ -27,8 +27,8 @@ clock insertion delay against release 1.0.1 (`doc/integration.rst`); pins, suppl
 
 ## Targets and results
 
-Release 1.2's figures come from its recorded build (run `build-1.2-record`, `runs/build-1.2.rst` and
-`runs/revc.rst`); release 1.1's are in `runs/release.rst` and `runs/power-area.rst`. Runs are named as in
+Release 1.2's figures come from its recorded build (runs `build-1.2-record-a`, `-b` and `-c2`, `runs/build-1.2.rst`
+and `runs/revc.rst`); release 1.1's are in `runs/release.rst` and `runs/power-area.rst`. Runs are named as in
 `runs/runs.csv`, and `runs/signoff.csv` holds the figures that sign-off compares later runs against. Figures through
 the SRAM macros rest on their typical-only view and are estimates.
 
@@ -41,7 +41,7 @@ the SRAM macros rest on their typical-only view and are estimates.
 | mutants | 85% caught, 70% of control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 |
 | setup at SS, func, 900 MHz | no violation | +8.38 ps (TNS 0) | +5.22 ps (TNS 0) | +5.22 ps (TNS 0) |
 | hold at FF, both modes | no violation | +7.55 ps | +7.55 ps | +7.55 ps |
-| `byp_kill` slack at SS, pipes 0 to 3 | positive (445 ps output budget) | +252.2, +235.6, +187.8, +174.8 ps | +212.4, +210.8, +182.7, +123.9 ps | the same as B |
+| `byp_kill` slack at SS, pipes 0 to 3 | positive (445 ps output budget) | +252.2, +235.6, +187.8, +174.8 ps | +212.4, +210.8, +182.7, +123.9 ps | +212.3, +210.8, +182.7, +123.9 ps |
 | port registers near the mean arrival | 5% of the period (55.5 ps) | 40.6 ps | 40.0 ps | 39.9 ps |
 | placed cells | about 48,000 | 46,145 (535 spares) | 46,280 | 46,280 |
 | die area | at most 21,098 um2 | 21,097.8 um2 | 21,097.8 um2 | 21,097.8 um2 |
@@ -62,13 +62,15 @@ Release 1.2's own targets, judged against release 1.1's recorded figures:
 | standard-cell leakage at SS, no macros, A | 189.5 uW | 194.6 uW | met (at most 199.0) |
 | cell area, A | 6,199.3 um2 | 6,260.1 um2 | met (at most 6,450) |
 | `byp_kill` at SS, worst pipe, B and C | +132.1 ps (B) | +123.9 ps in both | met (at least +100) |
-| revision C signed off, no mask above M4 changed | | `SIGNOFF FAIL rbu_revc` (routing, drc: M3 corner spacing); `frozen` found no change on M5 to M9, V4 to V9 and Pad | missed, listed pending |
+| revision C signed off, no mask above M4 changed | | `SIGNOFF PASS rbu_revc: 30 passed`; `frozen` found no change on M5 to M9, V4 to V9 and Pad | met |
 | abstract pins and supply straps, A, B and C | equal | equal to release 1.0.1's | met |
 
 The weaknesses we know of:
 
-- Revision C fails sign-off's `routing` and `drc` on M3 corner spacing (9 and 2 markers) between its new routes and
-  the neighbours held as special wiring, which the router does not check corner spacing against (`runs/revc.rst`).
+- The router checks spacing against special wiring but not the corner and end-of-line keep-out rules of M1 to M4.
+  Revision C's route therefore lays every held net's metal on those layers down again as obstructions, and checks
+  its own result with the router's checker around each changed net (`runs/revc.rst`). A rule that the router's
+  checker does not know is left to sign-off's `drc`, which samples 47 of the die's 231 windows.
 - Release 1.2 has not been rebuilt from a fresh clone, and `signoff run --release` has not run on its three
   configurations, so it is not released.
 - The workload power meets its target by 0.13 mW (`runs/power-area.rst`).
