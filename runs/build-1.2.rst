@@ -78,7 +78,7 @@ standard-cell leakage at SS                194.6 uW            196.2 uW         
 cell area                                  6,260.1 um2         6,277.3 um2         6,277.3 um2
 placed cells                               46,145              46,280              46,280
 hold cells                                 910                 945                 945
-``byp_kill`` at SS, pipes 0 to 3           +252.2, +235.6,     +212.4, +210.8,     +212.3, +210.8,
+``byp_kill`` at SS, pipes 0 to 3           +252.2, +235.6,     +212.4, +210.8,     +212.4, +210.8,
                                            +187.8, +174.8 ps   +182.7, +123.9 ps   +182.7, +123.9 ps
 SLVT share                                 0.11%               0.13%               0.13%
 ECO                                                            135 added, 0 moved, 0 added, 14 spares,

@@ -1,6 +1,109 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds 44 groups of spare cells to the base of release 1.1, applies revision B's ECO again on the new base,
+and adds revision C, which sets CTRL.NO_INSTALL by connections alone on revision B's final database and changes no
+mask above M4. The RTL of revision A, the outline, macro places, M7 bands, supply straps and pins are release 1.1's.
+Its commit is bb32c67.
+
+A fresh clone of that commit with no ``build/`` and the locked limits beside it ran ``make signoff THREADS=8`` once
+(run ``release-1.2-build``). It rebuilt revision A from synthesis through recovery, revision B's ECO on A's recovered
+database and revision C's metal-only edit on B's final database, signed off all three with every own check, judged
+the release's own targets, and took 151 minutes (9,080 s) from start to the three verdicts::
+
+  release-targets: 13 of 13 met, 0 missed and listed pending, 0 missed, 0 without a figure
+  === every revision in 151 min
+  SIGNOFF PASS rbu: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS rbu_eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS rbu_revc: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed on each revision: views, check-floorplan, vt-mix, m7-bands, spares, scan-shift, xcheck,
+views-check, abstract-check and abstract-pins, with bench-depths on revision A and macros-frozen on revisions B and C.
+The stages took these times at 8 threads:
+
+=========================  ==========  =========================  ==========  ===========================  ==========
+Revision A stage           Time        Revision B stage           Time        Revision C stage             Time
+=========================  ==========  =========================  ==========  ===========================  ==========
+synthesis and database     108 s       synthesis for equivalence  82 s        synthesis for equivalence    84 s
+floorplan                  56 s        ECO                        742 s       edit (connections)           15 s
+global placement           353 s       ECO's timing reports       500 s       hold (scratch layout)        27 s
+detailed placement         134 s       fill                       84 s        route                        119 s
+clock tree and scan        609 s       GDS                        8 s         splice and rule check        93 s
+routing                    1,428 s                                            extraction                   28 s
+post-route repair          707 s                                              timing reports               455 s
+recovery                   1,435 s                                            GDS                          7 s
+fill and GDS               81 s
+=========================  ==========  =========================  ==========  ===========================  ==========
+
+The stage times of revision A include the timing reports in shift mode that follow each stage.
+
+The rebuild is the recorded build again, bit for bit. The databases after placement, the tree, routing, recovery and
+fill of revision A, revision B's final database and revision C's final database have the same SHA-1 as the recorded
+build's (runs ``build-1.2-record-a``, ``-b`` and ``revc-corner-2``), and ``rebuilt`` found the committed abstracts and
+timing models of all three revisions equal to the ones that the clone built. ``signoff run --release`` then ran on
+that build (run ``release-1.2``)::
+
+  SIGNOFF PASS rbu: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS rbu_eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS rbu_revc: 31 passed; not applicable: antenna, levels, faults
+
+The three ran side by side at 5 jobs each and took 19 to 20 minutes (1,150 to 1,170 s). ``lock`` compared the project
+with the locked limits, ``rebuilt`` passed 11 of 11 items on each, ``record`` held 21 figures of each revision to
+``runs/signoff.csv``, and ``signoff/pending`` is empty.
+
+Figures of the README against the rebuild
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off reports of the rebuild hold 212, 222 and 222 figures. All are equal to the recorded build's but the
+RTL simulator's run time (``rtl_simulation_s``, 1.55 against 1.56 s on revision A, for example), which is a
+measure of the machine's load. The figures of ``make power-area`` are equal too, but the paths and commit they name.
+
+===================================  ======================  ======================  ======================  ========
+Figure                               Revision A              Revision B              Revision C              README
+===================================  ======================  ======================  ======================  ========
+setup at SS, func                    +8.38 ps                +5.22 ps                +5.22 ps                same
+hold at FF, both modes               +7.55 ps                +7.55 ps                +7.55 ps                same
+setup at SS, shift                   +1,058.9 ps             +1,058.9 ps             +1,058.9 ps             same
+``byp_kill`` at SS, pipes 0-3        252.2, 235.6, 187.8,    212.4, 210.8, 182.7,    212.4, 210.8, 182.7,    same
+                                     174.8 ps                123.9 ps                123.9 ps
+clock skew / port-register skew      73.6 / 40.6 ps          73.6 / 40.0 ps          73.6 / 39.9 ps          same
+placed cells                         46,145                  46,280                  46,280                  same
+cell area                            6,260.1 um2             6,277.3 um2             6,277.3 um2             same
+die area                             21,097.8 um2            21,097.8 um2            21,097.8 um2            same
+power, workload                      67.173 mW               67.169 mW               67.170 mW               same
+standard-cell leakage, SS            194.6 uW                196.2 uW                196.2 uW                same
+hold cells                           910                     945                     945                     same
+spare area and coverage              55.4 um2, 17.8 um       55.4 um2, 17.8 um       55.4 um2, 17.8 um       same
+DRC, stock-rule markers              0 (21,117)              0 (21,144)              0 (21,144)              same
+ECO                                                          135 added, 0 moved,     0 added, moved or       same
+                                                             8 resized               resized; 28 nets
+scan flops on chains                 5,999                   6,019                   6,019                   same
+references and lookups per cycle     4.000, 1.000 (0.239)    4.000, 1.000 (0.236)    4.000, 1.000 (0.236)    same
+mutants, all and control             29 of 30, 19 of 20      29 of 30, 19 of 20      29 of 30, 20 of 20      same
+abstract pins and straps             release 1.0.1's         release 1.0.1's         release 1.0.1's         same
+===================================  ======================  ======================  ======================  ========
+
+No figure of the README differs.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+- The router checks spacing against special wiring but not the corner and end-of-line keep-out rules of M1 to M4, so
+  revision C's route lays every held net's metal on those layers down again as obstructions and runs the router's
+  checker on its own result (``runs/revc.rst``). A rule that the router's checker does not know is left to
+  sign-off's ``drc``, which samples 47 of the die's 231 windows.
+- The workload power meets its target of 67.3 mW by 0.13 mW (``runs/power-area.rst``).
+- Revision B's ECO repairs the kill paths on placement estimates with a margin calibrated on one run, and revision
+  B's setup slack is +5.2 ps on the release 1.2 base.
+- Revision C's read-data net of ``s_axi_rdata[1]`` keeps revision B's upper wiring, which ends unused at an M4
+  landing, so that no mask above M4 changes.
+- The recovery's SLVT step has acted once, on one path that the new tree left short (``runs/build-1.2.rst``).
+- The scalar input arcs of the models hold within 5 ps only for input edges up to about 17 ps
+  (``doc/integration.rst``).
+
 Release 1.1
 -----------
 

@@ -95,3 +95,6 @@ revc-corner-1,2026-12-27,9aff1b3,signoff,5.2,0.0,7.6,0,1,46280,6277.3,55.1,revis
 revc-check-case,2026-12-27,9aff1b3+,route,,,,,,,,,make revc-check-case THREADS=8: the same edit routed without the mirrors gives the recorded build's layout; the route check (boxes 1 um around each whole wire) failed with 9 markers on changed nets (Corner Spacing on M3) and 83 between unchanged nets
 revc-corner-2,2026-12-27,bb32c67,signoff,5.22,0.0,7.55,0,0,46280,6277.3,55.1,revision C routed with every held net's metal on M1 to M4 mirrored as routing obstructions (1713388 shapes): 0 router markers on routed nets; route check (boxes 1 um around each whole wire) 0 markers on changed nets and 87 between unchanged nets (the same 87 as revision B's); make revc-signoff SIGNOFF_ARGS=--record: every check passed but routing and drc on their stale pending rows and rebuilt on the previous route's committed views; every own check passed
 build-1.2-record-c2,2026-12-27,bb32c67,signoff,5.22,0.0,7.55,0,0,46280,6277.3,55.1,signoff run signoff/rbu_revc.toml --record on the revc-corner-2 build with its views saved and signoff/pending empty: SIGNOFF PASS rbu_revc: 30 passed; frozen 18 of 18 with nets_rerouted 28; make release-targets 13 of 13 met
+ci-clone-20,2026-12-27,9aff1b3,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4 threads beside revision C's route and sign-off: 15 passed 0 failed in 16.6 minutes
+release-1.2-build,2026-12-27,bb32c67,signoff,8.38,0.0,7.55,0,0,46145,6260.1,55.1,make signoff THREADS=8 in a fresh clone with no build/ and the locked limits beside it: 151 min (9080 s); SIGNOFF PASS rbu: 30 passed; SIGNOFF PASS rbu_eco: 31 passed; SIGNOFF PASS rbu_revc: 31 passed; every own check passed on each revision; release-targets 13 of 13 met; every database bit for bit the recorded build's
+release-1.2,2026-12-27,bb32c67,signoff,8.38,0.0,7.55,0,0,46145,6260.1,55.1,signoff run --release on the release-1.2-build build for rbu rbu_eco rbu_revc side by side at 5 jobs each in 19 to 20 min: SIGNOFF PASS rbu: 30 passed; SIGNOFF PASS rbu_eco: 31 passed; SIGNOFF PASS rbu_revc: 31 passed; lock rebuilt and record passed on each

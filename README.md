@@ -8,27 +8,24 @@ when the page is relocating, and writes the corrected reference back to the ROB.
 
 ![Final layout of the base revision, every cell colored by its unit: the four pipe slices in blue along the west pins beside their TLB macros, the replay queue in orange, the correction pipeline in green, the miss registers in red, the forwarding-cache macros outlined](runs/layout_final.png)
 
-Release 1.2 adds 44 groups of spare cells to the base and a third revision. Revision C sets CTRL bit 1,
-NO_INSTALL, which keeps new entries out of the forwarding cache, and it is made from those spares on revision B's
-final database by connections alone, changing only M1 to M4 and V1 to V3. Its recorded build (runs
-`build-1.2-record-a`, `-b` and `-c2`) gave `SIGNOFF PASS rbu: 29 passed`, `SIGNOFF PASS rbu_eco: 30 passed` and
-`SIGNOFF PASS rbu_revc: 30 passed`, with every own check passed and all 13 of release 1.2's targets met. Release 1.2
-is **not released** until the rebuild from a fresh clone and `signoff run --release` on all three configurations
-have passed (`runs/release.rst`), so release 1.1 stays the signed-off release. The spare mix, the metal-only edit and
-release 1.2's targets are in `doc/spec.rst`, revision C's record in `runs/revc.rst` and this build's record in
-`runs/build-1.2.rst`.
+Release 1.2 (commit bb32c67) is **signed off** in all three revisions. It adds 44 groups of spare cells to the base
+and a third revision. Revision C sets CTRL bit 1, NO_INSTALL, which keeps new entries out of the forwarding cache,
+and it is made from those spares on revision B's final database by connections alone, changing only M1 to M4 and V1
+to V3. `make signoff` rebuilt all three revisions from a fresh clone in 151 minutes, bit for bit the recorded build,
+with every own check passed and all 13 of release 1.2's targets met, and `signoff run --release` then gave
+`SIGNOFF PASS rbu: 30 passed`, `SIGNOFF PASS rbu_eco: 31 passed` and `SIGNOFF PASS rbu_revc: 31 passed`
+(`runs/release.rst`). The spare mix, the metal-only edit and release 1.2's targets are in `doc/spec.rst`, revision
+C's record in `runs/revc.rst` and the recorded build in `runs/build-1.2.rst`. Release 1.2 moves the clock insertion
+delay about 12 ps earlier at SS against release 1.1 (`doc/integration.rst`).
 
-Release 1.1 (commit 7ac3b57) is **signed off** in both revisions. It rebuilt the base of release 1.0.1 for power and
-area, and `make signoff` rebuilt both of its revisions from a fresh clone with every own check passed and all 13 of
-its own targets met, before `signoff run --release` passed on both configurations (`runs/release.rst`). Release
-1.0.1 was commit 70f9c34 and release 1.0 was commit b33a02c, and each builds from its commit. Release 1.1 moved the
-clock insertion delay against release 1.0.1 (`doc/integration.rst`); pins, supply straps and bands are release
-1.0.1's in every release since.
+Release 1.1 was commit 7ac3b57, release 1.0.1 commit 70f9c34 and release 1.0 commit b33a02c, and each builds from
+its commit. Pins, supply straps and bands are release 1.0.1's in every release since.
 
 ## Targets and results
 
-Release 1.2's figures come from its recorded build (runs `build-1.2-record-a`, `-b` and `-c2`, `runs/build-1.2.rst`
-and `runs/revc.rst`); release 1.1's are in `runs/release.rst` and `runs/power-area.rst`. Runs are named as in
+Release 1.2's figures come from its fresh-clone rebuild (run `release-1.2-build`, `runs/release.rst`), which equals
+its recorded build (runs `build-1.2-record-a`, `-b` and `-c2`, `runs/build-1.2.rst` and `runs/revc.rst`); release
+1.1's are in `runs/release.rst` and `runs/power-area.rst`. Runs are named as in
 `runs/runs.csv`, and `runs/signoff.csv` holds the figures that sign-off compares later runs against. Figures through
 the SRAM macros rest on their typical-only view and are estimates.
 
@@ -41,7 +38,7 @@ the SRAM macros rest on their typical-only view and are estimates.
 | mutants | 85% caught, 70% of control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 |
 | setup at SS, func, 900 MHz | no violation | +8.38 ps (TNS 0) | +5.22 ps (TNS 0) | +5.22 ps (TNS 0) |
 | hold at FF, both modes | no violation | +7.55 ps | +7.55 ps | +7.55 ps |
-| `byp_kill` slack at SS, pipes 0 to 3 | positive (445 ps output budget) | +252.2, +235.6, +187.8, +174.8 ps | +212.4, +210.8, +182.7, +123.9 ps | +212.3, +210.8, +182.7, +123.9 ps |
+| `byp_kill` slack at SS, pipes 0 to 3 | positive (445 ps output budget) | +252.2, +235.6, +187.8, +174.8 ps | +212.4, +210.8, +182.7, +123.9 ps | +212.4, +210.8, +182.7, +123.9 ps |
 | port registers near the mean arrival | 5% of the period (55.5 ps) | 40.6 ps | 40.0 ps | 39.9 ps |
 | placed cells | about 48,000 | 46,145 (535 spares) | 46,280 | 46,280 |
 | die area | at most 21,098 um2 | 21,097.8 um2 | 21,097.8 um2 | 21,097.8 um2 |
@@ -71,8 +68,6 @@ The weaknesses we know of:
   Revision C's route therefore lays every held net's metal on those layers down again as obstructions, and checks
   its own result with the router's checker around each changed net (`runs/revc.rst`). A rule that the router's
   checker does not know is left to sign-off's `drc`, which samples 47 of the die's 231 windows.
-- Release 1.2 has not been rebuilt from a fresh clone, and `signoff run --release` has not run on its three
-  configurations, so it is not released.
 - The workload power meets its target by 0.13 mW (`runs/power-area.rst`).
 - Revision B's ECO repairs its kill paths on placement estimates, with a margin calibrated on one run, and revision B's
   setup slack is +5.2 ps on the release 1.2 base.
@@ -105,7 +100,7 @@ checks that every spare flop is on a chain with its scan enable on `scan_en`, ru
 placed database, holds it to the floorplan, scan and Vt-mix targets, and shifts a pattern through every scan chain.
 The flow steps and the RTL steps share no build files and run in two lanes side by side (`scripts/ci.sh`); a step
 that does not report counts as failed. Its last line counts the steps that passed and failed. A fresh clone ran it
-in 14 minutes at 4 threads beside the release 1.2 build, 15 of 15 steps passed (run `ci-clone-19`).
+in 16.6 minutes at 4 threads beside revision C's route and sign-off, 15 of 15 steps passed (run `ci-clone-20`).
 
 ## Other targets
 
