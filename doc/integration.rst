@@ -152,10 +152,10 @@ FF      1.2        114 to 182 ps       130 to 171 ps       161 ps
 
 Every port budget of the specification counts from the mean clock arrival at the block's registers, not from the
 clock pin. The registers that drive or capture the ports lie within 50.7 ps of that mean at SS in release 1.0.1 and
-within 39.8 ps in release 1.1 and 40.6 ps in release 1.2 (limit 5% of the period). For the budgets to hold, the chip's registers
-that talk to the block must be clocked at the block's mean arrival, so the chip tree has to treat ``clk`` and
-``axi_clk`` of each copy as sinks with an insertion delay equal to the mean above and balance its own sinks against
-that. The spread without derates is inside the block and is already counted in its timing.
+within 39.8 ps in release 1.1 and 40.6 ps in release 1.2 (limit 5% of the period). For the budgets to hold, the
+chip's registers that talk to the block must be clocked at the block's mean arrival, so the chip tree has to treat
+``clk`` and ``axi_clk`` of each copy as sinks with an insertion delay equal to the mean above and balance its own
+sinks against that. The spread without derates is inside the block and is already counted in its timing.
 
 A chip balanced to release 1.0.1 must be balanced again for release 1.1: its mean arrival is about 108 ps earlier at
 SS (77 ps at TT, 58 ps at FF), and ``axi_clk``'s registers moved by as much (234 to 306 ps at SS, against 360 to
