@@ -92,7 +92,7 @@ build-1.2-record-a,2026-12-26,44c00ac,signoff,8.38,0.0,7.55,0,0,46145,6260.1,55.
 build-1.2-record-b,2026-12-26,44c00ac,signoff,5.22,0.0,7.55,0,0,46280,6277.3,55.1,revision B's ECO on the release 1.2 base with the pin pockets kept clear: 135 added 0 moved 8 resized 241 nets rerouted; make eco-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS rbu_eco: 30 passed; every own check passed; byp_kill +212.4 +210.8 +182.7 +123.9 ps
 build-1.2-record-c,2026-12-26,5807613,signoff,5.22,0.0,7.55,0,2,46280,6277.3,55.1,revision C by connections alone on revision B's final database: 14 spares 28 nets; make revc-signoff SIGNOFF_ARGS=--record: SIGNOFF FAIL rbu_revc: 28 passed; failed: routing (9 Corner_Spacing markers on M3) and drc (2 M3.S.6); frozen passed with no change on M5 to M9 V4 to V9 Pad and nets_rerouted 28; every own check passed; release-targets 12 of 13 met with metal_only listed pending
 revc-corner-1,2026-12-27,9aff1b3,signoff,5.2,0.0,7.6,0,1,46280,6277.3,55.1,revision C routed again with held metal within 3 um of the routed nets' pins mirrored as routing obstructions (487191 shapes): the route check (boxes 2 um around pins) found 0 markers on changed nets; make revc-signoff SIGNOFF_ARGS=--record: SIGNOFF FAIL rbu_revc: 27 passed; failed: rebuilt (views saved after the run started); open: routing and drc with 1 M3 corner marker each where revc_no_install_far1 ran 3.7 um beyond its pins' box
-revc-check-case,2026-12-27,9aff1b3+,route,,,,,,,,,make revc-check-case THREADS=8: the same edit routed without the mirrors gives the recorded build's layout; the route check (boxes 1 um around each whole wire) failed with 9 markers on changed nets (Corner Spacing on M3) and 83 between unchanged nets
+revc-check-case,2026-12-27,bb32c67,route,,,,,,,,,make revc-check-case THREADS=8: the same edit routed without the mirrors gives the recorded build's layout; the route check (boxes 1 um around each whole wire) failed with 9 markers on changed nets (Corner Spacing on M3) and 83 between unchanged nets
 revc-corner-2,2026-12-27,bb32c67,signoff,5.22,0.0,7.55,0,0,46280,6277.3,55.1,revision C routed with every held net's metal on M1 to M4 mirrored as routing obstructions (1713388 shapes): 0 router markers on routed nets; route check (boxes 1 um around each whole wire) 0 markers on changed nets and 87 between unchanged nets (the same 87 as revision B's); make revc-signoff SIGNOFF_ARGS=--record: every check passed but routing and drc on their stale pending rows and rebuilt on the previous route's committed views; every own check passed
 build-1.2-record-c2,2026-12-27,bb32c67,signoff,5.22,0.0,7.55,0,0,46280,6277.3,55.1,signoff run signoff/rbu_revc.toml --record on the revc-corner-2 build with its views saved and signoff/pending empty: SIGNOFF PASS rbu_revc: 30 passed; frozen 18 of 18 with nets_rerouted 28; make release-targets 13 of 13 met
 ci-clone-20,2026-12-27,9aff1b3,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4 threads beside revision C's route and sign-off: 15 passed 0 failed in 16.6 minutes
