@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 48,000 placed cells; a ceiling at twice that
-cells = 96000
+# planned size: about 48,000 placed cells
+cells = 48000
 
 [limits]
 ir_drop_pct = 3.0
