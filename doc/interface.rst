@@ -135,8 +135,8 @@ Corrected reference
 
 The writeback carries ``wb_ref = {GOOD_MASK, HEAP_BASE, target[41:3], 3'b000}`` and ``wb_tag``, the load's ROB tag. The
 target is the load's own object offset, or the to-offset from the forwarding cache or from a forwarding fill. The
-GOOD_MASK and HEAP_BASE values are ones that the registers held at some time between the load's replay verdict and
-the writeback handshake. ``wb_ref`` and ``wb_tag`` are stable while ``wb_valid`` is 1 and ``wb_ready`` is 0.
+GOOD_MASK and HEAP_BASE values are values that the registers held together at one time between the load's replay
+verdict and the writeback handshake. ``wb_ref`` and ``wb_tag`` are stable while ``wb_valid`` is 1 and ``wb_ready`` is 0.
 Writebacks leave in any order.
 
 Late traps
@@ -217,18 +217,19 @@ When a register write takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A flagged load whose cycle 0 begins in or after the first ``clk`` cycle in which ``bvalid`` is 1 is judged with the new
-value. A load whose cycle 0 ends before the W handshake edge is judged with the old value. A load in between may see
-either, so the order is free there. A FLUSH write takes effect in the same window.
+value. A load whose cycle 0 ends before the W handshake edge is judged with the old value. A load in between is judged
+with one of the two values, the same for its kill and its verdict, so the order is free there. A FLUSH write takes
+effect in the same window.
 
 Flush
 -----
 
-A write of FLUSH bit 0 requests a TLB flush and bit 1 a forwarding-cache flush. Requests collect until the walk
-starts. The flush is busy from the cycle after the write reaches the registers until its walk ends, and failing
-references trap meanwhile (row 6). The walk starts only when the queue, the granted but unwritten entries, the
-outstanding fills, the held responses, the forwarding installs and the pending TLB write are all empty. The TLB walk
-takes 64 cycles and the forwarding walk 256. Both start together. A request that arrives during a walk starts another
-flush after it.
+A write of FLUSH bit 0 requests a TLB flush and bit 1 a forwarding-cache flush. A FLUSH write with bits 1:0 at 0
+requests nothing. Requests collect until the walk starts. The flush is busy from the cycle after the write reaches the
+registers until its walk ends, and failing references trap meanwhile (row 6). The walk starts only when the queue, the
+granted but unwritten entries, the outstanding fills, the held responses, the forwarding installs and the pending TLB
+write are all empty. The TLB walk takes 64 cycles and the forwarding walk 256. Both start together. A request that
+arrives during a walk starts another flush after it.
 
 A runtime that changes phase must update its tables in memory, write FLUSH, wait until STATUS.busy reads 0, and only
 then write GOOD_MASK. A GOOD_MASK write with entries still queued is legal, and the writebacks then carry a mask value
@@ -242,10 +243,14 @@ Requests                               Outcome
 =====================================  ==========================================================================
 two replayed loads on one page, both   one kind-1 request; every waiting load takes the same page state, and the
 missing in the TLB                     page is installed once
-two replayed loads of one object,      one kind-2 request; both take the same response
-both missing in the forwarding cache
-a load that misses while the response  it takes that response directly and sends no request
-for its page or object arrives
+two replayed loads of one object,      one kind-2 request while the object's miss register holds it, and both
+both missing in the forwarding cache   take its response. Once a response that is not installed (unrelocated, or
+                                       NO_INSTALL 1) has released its register, the next lookup of the object
+                                       sends a new request. So a load replayed a few cycles before such a
+                                       response, or one that waited for a free miss register, may fetch the
+                                       object again. Two requests for one object are never outstanding together.
+a load that misses while the response  a load whose lookup finds the page's or object's miss register still
+for its page or object arrives         holding the response takes that response directly and sends no request
 two loads on one TLB set in a cycle    both read; the order is free because reads do not change the set
 a page install against a TLB read of   the read sees the set before or after the write; a read that the write
 the same way                           displaces is settled as the displaced-read rule says
@@ -288,8 +293,8 @@ The two resets may overlap in any way and end in any order. With ``rst_n`` alone
 - ``wb_valid`` and ``fill_req_valid`` are 0, and no late trap leaves, from the third ``clk`` edge after ``rst_n`` falls
   until the walk ends.
 - A flagged load presented from the third edge after ``rst_n`` falls until the unit is ready gets trap (row 1). A load
-  presented in the two cycles after ``rst_n`` falls may get any verdict, and a replay among them is void because the
-  ROB is reset too.
+  presented in the cycle in which ``rst_n`` falls, or in the two after it, may get any verdict, and a replay among
+  them is void because the ROB is reset too.
 - The AXI slave takes no transfer while it sees the core reset. A transfer taken in the one ``axi_clk`` cycle in which
   the core reset is first seen completes its handshake and leaves the registers unchanged.
 
