@@ -98,3 +98,7 @@ build-1.2-record-c2,2026-12-27,bb32c67,signoff,5.22,0.0,7.55,0,0,46280,6277.3,55
 ci-clone-20,2026-12-27,9aff1b3,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4 threads beside revision C's route and sign-off: 15 passed 0 failed in 16.6 minutes
 release-1.2-build,2026-12-27,bb32c67,signoff,8.38,0.0,7.55,0,0,46145,6260.1,55.1,make signoff THREADS=8 in a fresh clone with no build/ and the locked limits beside it: 151 min (9080 s); SIGNOFF PASS rbu: 30 passed; SIGNOFF PASS rbu_eco: 31 passed; SIGNOFF PASS rbu_revc: 31 passed; every own check passed on each revision; release-targets 13 of 13 met; every database bit for bit the recorded build's
 release-1.2,2026-12-27,bb32c67,signoff,8.38,0.0,7.55,0,0,46145,6260.1,55.1,signoff run --release on the release-1.2-build build for rbu rbu_eco rbu_revc side by side at 5 jobs each in 19 to 20 min: SIGNOFF PASS rbu: 30 passed; SIGNOFF PASS rbu_eco: 31 passed; SIGNOFF PASS rbu_revc: 31 passed; lock rebuilt and record passed on each
+ci-clone-21,2026-12-27,1d3c83a,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4 threads beside the rebuild of release 1.2: 15 passed 0 failed in 25.3 minutes (1518 s)
+size-48000-rbu,2026-12-27,1d3c83a,synth,,,,,,43770,,,signoff run signoff/rbu.toml --only lock size against cells = 48000: lock 3 of 3; size 2 of 2 with 39528 cells buffers and ties aside (at most 72000); synth_cells 43770; registers 5952
+size-48000-rbu-eco,2026-12-27,1d3c83a,synth,,,,,,44129,,,signoff run signoff/rbu_eco.toml --only lock size against cells = 48000: lock 2 of 2; size 2 of 2 with 40001 cells buffers and ties aside (at most 72000); synth_cells 44129; registers 5972
+size-48000-rbu-revc,2026-12-27,1d3c83a,synth,,,,,,42535,,,signoff run signoff/rbu_revc.toml --only lock size against cells = 48000: lock 2 of 2; size 2 of 2 with 38424 cells buffers and ties aside (at most 72000); synth_cells 42535; registers 5973
