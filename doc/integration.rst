@@ -122,11 +122,22 @@ Clock         Period    Source
 ``axi_clk``   2.222 ns  divided from ``clk`` outside the block and synchronous to it
 ============  ========  =========================================================================
 
-The two must reach the block's pins edge-aligned, with every rising edge of ``axi_clk`` on a rising edge of ``clk``
-and both waveforms starting at 0 in the constraints. Paths between the two domains (register writes from the AXI slave
-and the register read-back) are timed inside the block on that assumption, and any skew that the chip leaves between
-the two pins comes off their slack. Inside the block ``axi_clk`` is balanced to ``clk``'s mean arrival within half a
-buffer.
+The two must reach the block's pins edge-aligned, with every rising edge of ``axi_clk`` on a rising edge of ``clk`` and
+both waveforms starting at 0 in the constraints. Paths between the two domains (register writes from the AXI slave and
+the register read-back) are timed inside the block on that assumption. A skew that the chip leaves between the two pins
+comes off their slack, and the table gives the skew that each revision of release 1.2 tolerates in each direction. A
+later ``clk`` takes from the hold of the paths from ``axi_clk`` to ``clk`` and from the setup of the paths from ``clk``
+to ``axi_clk``; a later ``axi_clk`` takes from the other two. Each figure is the least of those slacks, rounded down to
+0.1 ps, in both modes at SS, TT and FF, with sign-off's parasitics and after the constraints' clock uncertainty (run
+``release-1.2-margins``, ``runs/rebuild-1.2.rst``). Hold at FF binds in every case; the setup slacks are at least
++350 ps at SS. Inside the block ``axi_clk`` is balanced to ``clk``'s mean arrival within half a buffer.
+
+==================================  ==========  ==========  ==========  ==========================================
+Skew at the pins                    Revision A  Revision B  Revision C  Bound by
+==================================  ==========  ==========  ==========  ==========================================
+``clk`` later than ``axi_clk``      36.1 ps     33.7 ps     33.9 ps     hold at FF, ``axi_clk`` to ``clk``
+``axi_clk`` later than ``clk``      35.0 ps     35.5 ps     35.5 ps     hold at FF, ``clk`` to ``axi_clk``
+==================================  ==========  ==========  ==========  ==========================================
 
 The insertion delay runs from the clock pin to the register clock pins. The table gives the earliest register with
 the early derate and the latest with the late derate, from the timing models (rising edge), and the mean over

@@ -23,11 +23,14 @@ its commit. Pins, supply straps and bands are release 1.0.1's in every release s
 
 ## Targets and results
 
-Release 1.2's figures come from its fresh-clone rebuild (run `release-1.2-build`, `runs/release.rst`), which equals
-its recorded build (runs `build-1.2-record-a`, `-b` and `-c2`, `runs/build-1.2.rst` and `runs/revc.rst`); release
-1.1's are in `runs/release.rst` and `runs/power-area.rst`. Runs are named as in
-`runs/runs.csv`, and `runs/signoff.csv` holds the figures that sign-off compares later runs against. Figures through
-the SRAM macros rest on their typical-only view and are estimates.
+Release 1.2's figures come from its fresh-clone rebuild (run `release-1.2-build`, `runs/release.rst`), which equals its
+recorded build (runs `build-1.2-record-a`, `-b` and `-c2`, `runs/build-1.2.rst` and `runs/revc.rst`); release 1.1's are
+in `runs/release.rst` and `runs/power-area.rst`. Runs are named as in `runs/runs.csv`, and `runs/signoff.csv` holds the
+figures that sign-off compares later runs against. The rows for shift setup, starting utilization, SLVT share, IR drop,
+DRC at macro pins and the M7 tracks come from a rebuild of the same three layouts (run `release-1.2-rebuild`,
+`runs/rebuild-1.2.rst`), whose sign-off found its timing models and abstracts equal to the committed ones and its
+recorded figures equal to release 1.2's. Figures through the SRAM macros rest on their typical-only view and are
+estimates.
 
 | Target | Specification | Revision A | Revision B | Revision C |
 |---|---|---|---|---|
@@ -38,10 +41,16 @@ the SRAM macros rest on their typical-only view and are estimates.
 | mutants | 85% caught, 70% of control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 |
 | setup at SS, func, 900 MHz | no violation | +8.38 ps (TNS 0) | +5.22 ps (TNS 0) | +5.22 ps (TNS 0) |
 | hold at FF, both modes | no violation | +7.55 ps | +7.55 ps | +7.55 ps |
+| setup at SS, shift, 100 MHz | no violation | +1,058.9 ps (`release-1.2-rebuild`) | +1,058.9 ps | +1,058.9 ps |
 | `byp_kill` slack at SS, pipes 0 to 3 | positive (445 ps output budget) | +252.2, +235.6, +187.8, +174.8 ps | +212.4, +210.8, +182.7, +123.9 ps | +212.4, +210.8, +182.7, +123.9 ps |
 | port registers near the mean arrival | 5% of the period (55.5 ps) | 40.6 ps | 40.0 ps | 39.9 ps |
 | placed cells | about 48,000 | 46,145 (535 spares) | 46,280 | 46,280 |
 | die area | at most 21,098 um2 | 21,097.8 um2 | 21,097.8 um2 | 21,097.8 um2 |
+| starting utilization | 53% | 52.45% at the floorplan, whose core the flow sizes at 53% (`release-1.2-rebuild`) | A's floorplan | A's floorplan |
+| SLVT share | at most 28% of cells | 0.11% (`release-1.2-rebuild`) | 0.13% | 0.13% |
+| static IR drop per rail, 1.5 mW per 64x28 macro and 6 mW per 256x128 | at most 3% | 2.27% VDD, 1.99% VSS (`release-1.2-rebuild`) | 2.27%, 1.99% | 2.27%, 1.99% |
+| DRC at macro pins | zero | 0: the router's checker finds no marker on the die, and the deck none in its 47 sampled windows of 231 (`release-1.2-rebuild`) | 0, the same | 0, the same |
+| reserved third of the M7 tracks | no shape in the GDS | 0 shapes in the 9 bands of 64 tracks every 192 (`release-1.2-rebuild`) | 0 | 0 |
 | scan chains | every flop on a chain | 8 chains, 5,999 flops (47 spare) | 8 chains, 6,019 flops | 8 chains, 6,019 flops |
 | ECO | at most 300 moved, equivalence proven | | 135 added, 0 moved, 8 resized | 0 added, moved, resized or swapped; 14 spares, 28 nets |
 
