@@ -242,11 +242,12 @@ straps on M8 that cross the M7 straps and drop V7 vias onto them. Its supply via
 to the L2 buses. Note that the platform gives M8 and M9 no resistance, so a drop analysis at the chip level needs
 values of its own for them.
 
-In release 1.2 the workload run draws 67.2 mW at TT in each revision, 58.2 mW of it in the macros, whose power rests
-on the specification's assumption of 1.5 mW for each 64x28 macro and 6 mW for each 256x128 macro, so the figure is an
+In release 1.2 the workload run draws 67.2 mW at TT in each revision, 58.2 mW of it in the macros, whose power rests on
+the specification's assumption of 1.5 mW for each 64x28 macro and 6 mW for each 256x128 macro, so the figure is an
 estimate. With the block fed at its M7 straps, the static drop is 2.27% on VDD (15.9 mV at 0.7 V) and 1.99% on VSS in
-each revision, against the specification's 3% per rail (run ``release-1.2-rebuild``, ``runs/rebuild-1.2.rst``). The drops of the levels add, so the chip's grid
-must deliver the supply to the M7 straps within what the chip's own budget leaves after these figures.
+each revision, against the specification's 3% per rail (run ``release-1.2-rebuild``, ``runs/rebuild-1.2.rst``). The
+drops of the levels add, so the chip's grid must deliver the supply to the M7 straps within what the chip's own budget
+leaves after these figures.
 
 Views
 -----
