@@ -104,3 +104,4 @@ size-48000-rbu-eco,2026-12-27,1d3c83a,synth,,,,,,44129,,,signoff run signoff/rbu
 size-48000-rbu-revc,2026-12-27,1d3c83a,synth,,,,,,42535,,,signoff run signoff/rbu_revc.toml --only lock size against cells = 48000: lock 2 of 2; size 2 of 2 with 38424 cells buffers and ties aside (at most 72000); synth_cells 42535; registers 5973
 release-1.2-rebuild,2026-12-27,1d3c83a,signoff,8.38,0.0,7.55,0,0,46145,6260.1,55.1,make signoff THREADS=8 from an empty build/ with the locked cells = 48000 on a 2.0 GHz machine: 275 min; SIGNOFF PASS rbu: 30 passed; SIGNOFF PASS rbu_eco: 31 passed; SIGNOFF PASS rbu_revc: 31 passed; rebuilt 11 of 11 and record 21 of 21 on each; every own check passed; release-targets 13 of 13 met; IR drop 2.27% VDD 1.99% VSS on each revision; SLVT 0.11% 0.13% 0.13%
 release-1.2-margins,2026-12-27,1d3c83a,signoff,8.38,0.0,7.55,,,,,,make margins on the three final databases of release-1.2-rebuild with sign-off's parasitics: 12 of 12 worst figures equal to sign-off's on each; worst hold at FF axi_clk to clk +36.19 +33.76 +33.90 ps and clk to axi_clk +35.08 +35.55 +35.58 ps in A B C; crossing setup at SS at least +350.36 ps
+ci-clone-22,2026-12-27,32b0974,place,,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4 threads with nothing beside it on a machine with 2.0 GHz cores: 15 passed 0 failed in 25.7 minutes (1541 s)

@@ -107,9 +107,10 @@ abstracts to release 1.0.1's pins with the bad inputs of that check, takes the f
 global placement (with the flow's own gates and their self-test) and detailed placement with the spare groups,
 checks that every spare flop is on a chain with its scan enable on `scan_en`, runs `signoff run --early` on the
 placed database, holds it to the floorplan, scan and Vt-mix targets, and shifts a pattern through every scan chain.
-The flow steps and the RTL steps share no build files and run in two lanes side by side (`scripts/ci.sh`); a step
-that does not report counts as failed. Its last line counts the steps that passed and failed. A fresh clone ran it
-in 16.6 minutes at 4 threads beside revision C's route and sign-off, 15 of 15 steps passed (run `ci-clone-20`).
+The flow steps and the RTL steps share no build files and run in two lanes side by side (`scripts/ci.sh`); a step that
+does not report counts as failed. Its last line counts the steps that passed and failed. A fresh clone ran it in 16.6
+minutes at 4 threads beside revision C's route and sign-off, 15 of 15 steps passed (run `ci-clone-20`), and in 25.7
+minutes alone on a machine with 2.0 GHz cores (run `ci-clone-22`).
 
 ## Other targets
 
